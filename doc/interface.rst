@@ -1,0 +1,382 @@
+.. ==========================================================================
+.. interface.rst: ports, registers and behaviour at the ports
+.. ==========================================================================
+
+==============================
+Rocroi-DCSS interface
+==============================
+
+1 Overview
+==========
+
+Rocroi-DCSS (module ``dcss``) receives four lane streams, each on its own
+recovered clock, and returns one stacked complex stream for the DAC on the
+core clock. Software sets it up over AHB-Lite. Four copies of the user-slot
+partition (module ``slot``, instances ``u_slot0`` to ``u_slot3``) each pick
+one aligned lane, tune and filter one user channel and move it to its output
+frequency. This document gives every port and register of both levels and
+the outcome wherever two requests can meet. The arithmetic of the slot and
+the alignment rules are given in the plan (doc/plan.rst, sections 4 and 5).
+
+2 Clocks and resets
+===================
+
+The block has six clocks and six active-low resets, one for each clock
+domain. Each reset is asserted asynchronously. The table below lists them.
+
+=================  ========  =======  ===================================================
+Port               Period    Edge     Notes
+=================  ========  =======  ===================================================
+``core_clk``       7.5 ns    south    main clock, also the slot's clock port
+``lane0_clk`` ..   7.5 ns    west     one recovered clock per lane, asynchronous to all
+``lane3_clk``                         others
+``hclk``           20 ns     north    AHB-Lite clock, asynchronous to all others
+``core_rst_n``     --        south    released through a two-stage synchronizer
+``lane0_rst_n`` .. --        west     released through a two-stage synchronizer on its
+``lane3_rst_n``                       lane clock and another on ``core_clk``
+``hresetn``        --        north    released synchronously to ``hclk`` by the fabric
+=================  ========  =======  ===================================================
+
+In scan shift mode (``test_mode`` = 1) every clock tree is driven from
+``core_clk`` and every reset synchronizer passes its reset port through.
+
+3 Top-level ports
+=================
+
+3.1 Lane ports
+--------------
+
+Each lane N (0 to 3) has the following ports, sampled on the rising edge of
+``laneN_clk``.
+
+=================  =====  =====  ===========================================================
+Port               Dir    Bits   Description
+=================  =====  =====  ===========================================================
+``laneN_i``        in     12     in-phase sample, two's complement
+``laneN_q``        in     12     quadrature sample, two's complement
+``laneN_frame``    in     1      frame marker, high on the first word of each frame
+``laneN_valid``    in     1      word valid; a word with valid low is stored as zero
+=================  =====  =====  ===========================================================
+
+A lane word is written into the lane's buffer on every lane clock edge while
+the lane is out of reset. A word with ``laneN_valid`` low is stored as I = 0,
+Q = 0 and frame = 0, so that the buffer advances by exactly one word per
+lane clock cycle. Frame markers repeat every ``FRAME_LEN`` words and lie on
+the same word index of all four lanes at the front-end die. Their arrival at
+the block differs by up to 6 words between lanes (skew), and each lane's
+phase moves by up to 2 words either way about its mean (wander).
+
+3.2 DAC ports
+-------------
+
+The stacked output is registered on ``core_clk``.
+
+=================  =====  =====  ===========================================================
+Port               Dir    Bits   Description
+=================  =====  =====  ===========================================================
+``dac_i``          out    14     in-phase stacked sample, two's complement
+``dac_q``          out    14     quadrature stacked sample, two's complement
+``dac_valid``      out    1      high when the sample holds the output of a running slot
+=================  =====  =====  ===========================================================
+
+3.3 AHB-Lite ports
+------------------
+
+The AHB-Lite subordinate runs on ``hclk``. ``hburst``, ``hprot`` and
+``hmastlock`` are not used and have no ports; every beat is taken as a
+single transfer.
+
+=================  =====  =====  ===========================================================
+Port               Dir    Bits   Description
+=================  =====  =====  ===========================================================
+``hsel``           in     1      subordinate select
+``haddr``          in     16     byte address
+``htrans``         in     2      IDLE, BUSY, NONSEQ, SEQ
+``hwrite``         in     1      write when high
+``hsize``          in     3      only 2 (word) is accepted
+``hwdata``         in     32     write data, in the data phase
+``hready``         in     1      previous transfer complete
+``hreadyout``      out    1      low to insert a wait state
+``hresp``          out    1      0 OKAY, 1 ERROR
+``hrdata``         out    32     read data
+=================  =====  =====  ===========================================================
+
+3.4 Test ports
+--------------
+
+The test ports lie on the south edge with ``core_clk``.
+
+=================  =====  =====  ===========================================================
+Port               Dir    Bits   Description
+=================  =====  =====  ===========================================================
+``test_mode``      in     1      1 in scan shift mode, 0 in functional mode
+``scan_en``        in     1      scan shift enable
+``scan_in``        in     24     chain inputs: 0 to 15 slot chains (4 per slot, slot s on
+                                 4s to 4s+3), 16 to 19 lane 0 to 3, 20 ``hclk``, 21 to 23
+                                 top ``core_clk`` chains
+``scan_out``       out    24     chain outputs, numbered as ``scan_in``
+=================  =====  =====  ===========================================================
+
+4 Slot ports
+============
+
+The slot has one clock, ``core_clk``, and one reset, ``rst_n``, which the top
+drives from its synchronized core reset. All ports face the spine. Inputs
+are registered inside the slot, and outputs leave from registers.
+
+==================  =====  =====  ==========================================================
+Port                Dir    Bits   Description
+==================  =====  =====  ==========================================================
+``core_clk``        in     1      core clock
+``rst_n``           in     1      synchronized core reset, active low
+``test_mode``       in     1      scan shift mode
+``scan_en``         in     1      scan shift enable
+``scan_in``         in     4      chain inputs
+``scan_out``        out    4      chain outputs
+``in_i``            in     12     selected lane word, I
+``in_q``            in     12     selected lane word, Q
+``in_frame``        in     1      selected lane word, frame marker
+``out_i``           out    16     slot output, I
+``out_q``           out    16     slot output, Q
+``cfg_enable``      in     1      slot enable (``SLOT_CTRL.ENABLE``)
+``cfg_rate``        in     5      decimation factor R, 2 to 16 (``SLOT_RATE``)
+``cfg_down_freq``   in     32     down NCO phase step (``DOWN_FREQ``)
+``cfg_up_freq``     in     32     up NCO phase step (``UP_FREQ``)
+``coef_req``        in     1      coefficient access request, one cycle
+``coef_write``      in     1      write when high, with ``coef_req``
+``coef_addr``       in     8      coefficient word address, with ``coef_req``
+``coef_wdata``      in     32     write data, with ``coef_req``
+``coef_ack``        out    1      access done, one cycle, exactly 3 cycles after
+                                  ``coef_req``
+``coef_rdata``      out    32     read data, valid with ``coef_ack``
+``stat_running``    out    1      slot started: high from the cycle after the input register
+                                  holds x[0] until ``cfg_enable`` falls
+``stat_clip``       out    1      one-cycle pulse when any saturation in the slot clips
+==================  =====  =====  ==========================================================
+
+The ``cfg_`` inputs are static while the slot runs, except the two phase
+steps (section 7.3). ``coef_req`` is ignored while ``cfg_enable`` is high,
+and the top never raises it then.
+
+5 Data path timing
+==================
+
+5.1 Lane to slot
+----------------
+
+A lane word is read from its buffer on the aligner's fixed schedule, one
+word per core cycle, into the crossbar's select register, and from there into
+the slot's input register. The latency from the lane clock edge that writes a
+word to the core clock edge that loads it into a slot's input register is
+at most 8 core cycles for the latest lane, and at most 8 cycles plus the
+lane's skew behind the latest lane for the others. Because all lanes leave
+aligned, a user moved from one lane to another keeps its sample timing.
+
+5.2 Slot
+--------
+
+Let the slot's input register hold sample x[n] in core cycle c. The slot's
+output register then holds z[n] in cycle c + 40 (D_slot = 40), for every n
+and every R, where z is defined in the plan, section 4. Sample n = 0 is the
+first word with the frame marker set that the slot receives after
+``cfg_enable`` rises. Before that, and while ``cfg_enable`` is low, the slot
+outputs zero.
+
+5.3 Slot to DAC
+---------------
+
+The DAC output register holds, in cycle c + 4, the stacked sum of the four
+slot outputs of cycle c. With k = ``DAC_CTRL.SHIFT`` and s the 18-bit sum of
+the four slots' I (or Q) outputs, the DAC sample is sat14(s) for k = 0 and
+sat14(floor((s + 2^(k-1)) / 2^k)) otherwise, where sat14 limits to -8192 ..
+8191. ``dac_valid`` in cycle c + 4 is high when ``stat_running`` of any slot
+was high in cycle c.
+
+6 AHB-Lite transfers
+====================
+
+6.1 Normal operation
+--------------------
+
+The subordinate accepts single word transfers (``hsize`` = 2, ``haddr[1:0]``
+= 0). IDLE and BUSY transfers complete with OKAY and no wait state. Every
+NONSEQ or SEQ transfer to a register or a coefficient word crosses to the
+core domain through a four-phase request and acknowledge handshake and
+completes with wait states, typically 7 to 10 ``hclk`` cycles. ERROR is
+given as the two-cycle response of the AHB-Lite protocol and leaves every
+register unchanged.
+
+6.2 Transfers that end with ERROR
+---------------------------------
+
+The following transfers end with ERROR and change nothing.
+
+===================================================  ==============================================
+Transfer                                             Where it is decided
+===================================================  ==============================================
+``hsize`` other than 2, or ``haddr[1:0]`` not 0      ``hclk`` side, without crossing
+address outside the register map                     ``hclk`` side, without crossing
+any transfer while the core domain is in reset       ``hclk`` side (section 8.1)
+write of ``SLOT_RATE`` while that slot is enabled    core side
+write of ``SLOT_RATE`` with R outside 2 to 16        core side
+read or write of a coefficient word while that slot  core side
+is enabled
+write of ``FRAME_LEN`` below 16                      core side
+===================================================  ==============================================
+
+Writes to read-only registers and fields are ignored and end with OKAY.
+
+7 Registers
+===========
+
+7.1 Register map
+----------------
+
+All registers are 32 bits wide and lie in the core domain. Addresses are
+byte addresses. Slot s (0 to 3) has its registers at 0x0100 + 0x20 s and its
+coefficient words at 0x1000 + 0x400 s.
+
+==========  ================  ======  ============  ==========================================
+Address     Name              Access  Reset         Description
+==========  ================  ======  ============  ==========================================
+0x0000      ``ID``            RO      0x0DC5_0001   block identifier and version
+0x0004      ``LANE_CTRL``     RW      0x0000_0040   lane enables, window, realign command
+0x0008      ``LANE_STATUS``   RO/W1C  0x0000_0000   lane state and sticky flags
+0x000C      ``FRAME_LEN``     RW      0x0000_0400   frame length in words, 16 to 65535
+0x0010      ``DAC_CTRL``      RW      0x0000_0002   DAC output shift
+0x01s0      ``SLOT_CTRL``     RW      0x0000_0000   slot enable and lane select
+0x01s4      ``SLOT_RATE``     RW      0x0000_0002   decimation factor R
+0x01s8      ``DOWN_FREQ``     RW      0x0000_0000   down NCO phase step
+0x01sC      ``UP_FREQ``       RW      0x0000_0000   up NCO phase step
+0x01s0+10h  ``SLOT_STATUS``   RO/W1C  0x0000_0000   running and clip flags
+0x1000 +    ``COEF[w]``       RW      undefined     coefficient word w, 0 to 255
+0x400 s +
+4 w
+==========  ================  ======  ============  ==========================================
+
+In the table, 0x01s0 stands for 0x0100 + 0x20 s; slot 1's ``SLOT_RATE`` is
+at 0x0124 and its ``SLOT_STATUS`` at 0x0130. Every other address in
+0x0000 to 0x1FFF and every address from 0x2000 up is outside the map.
+
+7.2 Lane registers
+------------------
+
+The fields of the lane registers are given below. Reserved bits read 0.
+
+===============  ======  =======  ========================================================
+Register         Bits    Access   Field
+===============  ======  =======  ========================================================
+``LANE_CTRL``    3:0     RW       ``ENABLE``: lane N takes part in alignment when bit N is 1
+``LANE_CTRL``    7:4     RW       ``WINDOW``: fill tracking window of 2^(WINDOW + 6) cycles
+``LANE_CTRL``    8       WO       ``REALIGN``: writing 1 realigns all enabled lanes; reads 0
+``LANE_STATUS``  3:0     RO       ``UP``: lane N is aligned and delivers words
+``LANE_STATUS``  7:4     RO       ``BUSY``: lane N is tracking its fill or waiting for its
+                                  marker
+``LANE_STATUS``  11:8    W1C      ``UNFIT``: lane N could not join the running frame timing
+``LANE_STATUS``  15:12   W1C      ``SLIP``: lane N's fill left its window or a marker was out
+                                  of place while it was up
+``FRAME_LEN``    15:0    RW       frame length in words
+``DAC_CTRL``     2:0     RW       ``SHIFT``: right shift k of the stacked sum
+===============  ======  =======  ========================================================
+
+7.3 Slot registers
+------------------
+
+The fields of each slot's registers are given below.
+
+================  ======  =======  ========================================================
+Register          Bits    Access   Field
+================  ======  =======  ========================================================
+``SLOT_CTRL``     0       RW       ``ENABLE``: slot runs when 1
+``SLOT_CTRL``     5:4     RW       ``LANE``: aligned lane that feeds the slot
+``SLOT_RATE``     4:0     RW       R, 2 to 16
+``DOWN_FREQ``     31:0    RW       down NCO phase step, 2^32 per core cycle is 133 MHz
+``UP_FREQ``       31:0    RW       up NCO phase step
+``SLOT_STATUS``   0       RO       ``RUNNING``: the slot has started
+``SLOT_STATUS``   1       W1C      ``CLIP``: a saturation in the slot has clipped
+``COEF[w]``       15:0    RW       decimating filter tap w (w < 2R), two's complement
+``COEF[w]``       31:16   RW       interpolating filter tap w in polyphase order (w < 2R)
+================  ======  =======  ========================================================
+
+A write of ``LANE`` takes effect on the next word that the select register
+loads, so a running slot continues on the new lane without a restart. A
+write of ``DOWN_FREQ`` or ``UP_FREQ`` to a running slot takes effect within
+8 core cycles after the write completes, with continuous phase; the exact
+cycle is not specified. Clearing ``ENABLE`` stops the slot and clears all
+its filter, integrator, comb, phase and rate-counter state at once; when the
+slot is enabled again it starts on the next frame marker, and delay-line
+words not yet written since that start count as zero.
+
+8 Outcomes where requests meet
+==============================
+
+8.1 Core reset
+--------------
+
+While ``core_rst_n`` is low, the core domain, the register file, every
+slot and the read sides of all lane buffers are held in reset, and the DAC
+outputs are zero. The ``hclk`` side sees the core reset state through a
+synchronizer. A transfer that starts while ``core_rst_n`` is low, or within
+4 ``hclk`` cycles after it rises, ends with ERROR; one that starts 8 or more
+``hclk`` cycles after it rises is served. Between those times either outcome
+can occur. A transfer that is waiting for the core when the core reset
+asserts ends with ERROR. After a core reset every register holds its reset
+value, so software must enable the lanes and slots again. The lane write
+sides are not affected.
+
+8.2 Fabric reset
+----------------
+
+While ``hresetn`` is low, the AHB subordinate and the ``hclk`` side of the
+bridge are held in reset and ``hreadyout`` is high with ``hresp`` OKAY. The
+register file and the data path are not affected. A transfer that had
+crossed to the core domain when ``hresetn`` fell is either done completely
+or not at all; the held address and data are not cleared by the reset, so a
+register is never written with a partial value. A transfer in the first
+``hclk`` cycle after ``hresetn`` rises is accepted and served.
+
+8.3 Lane reset
+--------------
+
+While ``laneN_rst_n`` is low, lane N's buffer is empty, its core-side read
+state is cleared through a reset synchronizer on ``core_clk``, it reads as
+zero in the crossbar and ``LANE_STATUS.UP[N]`` is 0. No other lane or slot is
+affected. When the reset ends and the lane is enabled, it tracks its fill
+and joins the running frame timing of the lanes that are up, at the same
+latency that it would have had at a common alignment, as in the plan,
+section 5.4. A slot fed by the lane keeps running on zero words meanwhile.
+
+8.4 Coefficient and rate access to a running slot
+-------------------------------------------------
+
+A read or write of ``COEF[w]``, or a write of ``SLOT_RATE``, while that
+slot's ``ENABLE`` is 1 ends with ERROR and changes nothing, because the
+slot's coefficient memory is read every core cycle while it runs and its
+coefficients were written for the current R. Writes of the other registers
+are accepted at any time.
+
+8.5 Settings written while a slot starts
+----------------------------------------
+
+A write that sets ``ENABLE`` takes effect on the first frame marker that the
+slot's input register receives after the write; a marker already in the
+pipeline between the select register and the slot does not start it.
+
+8.6 A lane that stops, slips or joins late
+------------------------------------------
+
+A lane whose words arrive outside its fill window, or whose marker appears
+where the common frame position has none (or is missing where it has one),
+sets ``LANE_STATUS.SLIP[N]`` and stays up; software decides whether to
+realign. A lane that cannot join the running frame timing within the
+holding limit of the plan sets ``UNFIT[N]`` and stays down until a realign
+command, a change of its enable or a lane reset. A lane whose PHY stops
+sending valid words delivers zero words and, when its markers stop,
+``SLIP[N]``.
+
+8.7 Register accesses from AHB and the data path
+------------------------------------------------
+
+Each register is written only by the bridge. ``LANE_STATUS`` and
+``SLOT_STATUS`` flags that are set by the data path in the same cycle as a
+write of 1 clears them stay set.

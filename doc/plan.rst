@@ -1,0 +1,313 @@
+.. ==========================================================================
+.. plan.rst: specification, floorplan and clocking of Rocroi-DCSS
+.. ==========================================================================
+
+==============================
+Rocroi-DCSS specification
+==============================
+
+1 Design
+========
+
+Rocroi-DCSS is the digital channel-stacking switch of a satellite
+outdoor-unit chip, built in IHP SG13G2 at 133 MHz. A companion front-end die
+digitizes a tuner-selected slice of each of four LNB inputs and sends it over
+a serial lane. A receive PHY per lane, outside the block, delivers 26-bit
+words (12-bit I and Q, frame marker, valid) on its own recovered clock.
+Four user slots each select one lane, tune to one user channel, filter it to
+its bandwidth and move it to the user's output frequency. The four slot
+outputs are summed into one stacked output for the DAC.
+
+The block is one top level (``dcss``) holding four instances of one hardened
+partition (``slot``). Every slot takes one complex sample per core cycle and
+returns one per core cycle, for channels 3 to 27 MHz wide. Ports and
+registers are given in the interface document (doc/interface.rst).
+
+2 Clocks and modes
+==================
+
+The following table lists the clock domains and the logic in each.
+
+===================  ===========  ================================================================
+Clock                Period       Logic
+===================  ===========  ================================================================
+``core_clk``         7.5 ns       buffer read sides, aligner, crossbar, register file, stacking
+                                  adder, all four slots
+``lane0_clk`` to     7.5 ns       lane N write side: buffer entries and Gray write pointer
+``lane3_clk``
+``hclk``             20 ns        AHB-Lite subordinate and the ``hclk`` side of the bridge
+===================  ===========  ================================================================
+
+The lane clocks have the core clock's frequency but an unknown, wandering
+phase, so every lane-to-core path is a clock-domain crossing. The block has
+two modes. In ``func`` both ``test_mode`` and ``scan_en`` are 0. In
+``shift`` (25 MHz, 40 ns) both are 1, and test clock multiplexers drive the
+lane and fabric trees from ``core_clk``.
+
+3 Top-level data flow
+=====================
+
+Data flows from the west edge to the east edge. The top holds the units
+below.
+
+=====================  ======================================================================
+Unit                   Function
+=====================  ======================================================================
+``lane_buffer`` (x4)   writes every lane word into a 16-entry buffer at the lane clock, with
+                       no input register, and keeps a 5-bit Gray write pointer
+``lane_aligner``       synchronizes the write pointers, places each lane's read pointer,
+                       aligns the frame markers and checks fill and markers
+``input_crossbar``     for each slot, reads the selected lane's entry at its read pointer
+                       into one select register
+``ahb_registers``      AHB-Lite subordinate, four-phase bridge and the core-domain register
+                       file
+``stack_adder``        spine register, two adder stages, rounding, saturation and the DAC
+                       output register
+=====================  ======================================================================
+
+4 Slot arithmetic
+=================
+
+4.1 Notation
+------------
+
+All arithmetic is on two's complement integers. ``a >> b`` is an arithmetic
+right shift (floor of a / 2^b). ``wrap_W(a)`` is a reduced to W bits,
+interpreted as signed. ``satB(a)`` limits a to -2^(B-1) .. 2^(B-1) - 1. The
+rounding used everywhere is round half up: ``rnd(a, b) = (a + 2^(b-1)) >> b``
+for b > 0, and ``rnd(a, 0) = a``. A saturation that changes its argument
+clips and raises ``stat_clip`` for one cycle.
+
+Time n counts core cycles from the slot's start. The slot's input sample is
+x[n] (xi, xq, 12 bits each), with x[0] the frame-marker word that starts the
+slot. Every state of the slot is zero at n = 0, and samples at negative
+indices are zero. N is the CIC order, a design parameter (section 9), and R
+(2 to 16) is ``SLOT_RATE``.
+
+4.2 Numerically controlled oscillators
+--------------------------------------
+
+Each NCO has a 32-bit phase accumulator that is zero at the start:
+theta_d[n] = (n F_d) mod 2^32 and theta_u[n] = (n F_u) mod 2^32, with
+F_d = ``DOWN_FREQ`` and F_u = ``UP_FREQ``. The phase index is the top 10
+bits, m = theta >> 22. The sine and cosine come from a quarter-wave table of
+256 entries of 14 bits:
+
+    Q[j] = floor(8191 sin(2 pi (j + 0.5) / 1024) + 0.5),  j = 0 .. 255
+
+    S[m] = Q[m]          for m = 0 .. 255
+           Q[511 - m]    for m = 256 .. 511
+           -Q[m - 512]   for m = 512 .. 767
+           -Q[1023 - m]  for m = 768 .. 1023
+
+    C[m] = S[(m + 256) mod 1024]
+
+The half-step offset makes the four quadrants exact mirror images, so the
+table needs no entry for zero or full scale. The table lies in the package
+``dcss_tables_pkg``, which the model's table generator writes.
+
+4.3 Down mixer
+--------------
+
+With c = C[m_d[n]] and s = S[m_d[n]], the down mixer gives the 16-bit
+sample
+
+    mi[n] = sat16(rnd(xi c + xq s, 10))
+    mq[n] = sat16(rnd(xq c - xi s, 10))
+
+which is x[n] multiplied by exp(-j theta_d), with a gain of about 8.
+
+4.4 CIC decimator
+-----------------
+
+The decimator has N integrators at the full rate and N combs at 1/R of it,
+with M = 1. Its registers are sized for the largest R, W = 16 + 4N bits
+(register growth N log2 R for R = 16, in "Optimized Design of CIC Decimator
+using Embedded LUTs of FPGA for Wireless Communication Systems", section
+CIC Decimators). So that every R uses the full width, the input is shifted
+left by G(R) = 4N - b(R), where b(R) is the smallest b with 2^b >= R^N. The
+gain from input to the top 16 bits is then R^N / 2^b(R), between 1/2 and 1;
+the rest is folded into the decimating filter's taps.
+
+Each stage j (1 to 2N, integrators first) discards B_j low bits of the
+full-precision value, following Hogenauer's pruning rule for R = 16, M = 1,
+16 input bits and 16 output bits. The output stage discards B_(2N+1) =
+W - 16. With a_0[n] = wrap_W(m[n] 2^G(R)) and B_0 = 0:
+
+    integrator j = 1 .. N:
+      a_j[n] = wrap_(W - B_j)( a_j[n-1] + (a_(j-1)[n] >> (B_j - B_(j-1))) )
+
+    decimation, i >= 0:
+      s_0[i] = a_N[i R + R - 1]
+
+    comb k = 1 .. N, stage j = N + k:
+      t_k[i] = s_(k-1)[i] >> (B_j - B_(j-1))
+      s_k[i] = wrap_(W - B_j)( t_k[i] - t_k[i-1] )
+
+    output:
+      c[i] = sat16(rnd(s_N[i], W - 16 - B_2N))
+
+for I and Q alike. The following table gives B_j for each N that the design
+accepts. The planned order is N = 5.
+
+===  ====  ====================================================
+N    W     B_1 .. B_2N, B_(2N+1)
+===  ====  ====================================================
+3    28    1, 4, 7, 8, 9, 10, 12
+4    32    1, 4, 7, 10, 11, 12, 13, 14, 16
+5    36    0, 4, 8, 10, 13, 14, 15, 16, 17, 17, 20
+6    40    0, 4, 8, 11, 13, 16, 17, 18, 19, 20, 20, 21, 24
+===  ====  ====================================================
+
+Because G(R) places every R at the top of the registers, the pruning that
+the rule sets for R = 16 costs no more than half an output LSB of noise at
+any R.
+
+4.5 Channel filters and their schedule
+--------------------------------------
+
+The two channel filters share the coefficient memory: word w holds the
+decimating tap hd[w] in bits 15:0 and the interpolating tap g[w] in bits
+31:16, both signed with 15 fraction bits. Time is divided into frames of 2R
+cycles: frame f spans n = 2Rf .. 2Rf + 2R - 1. In cycle k of every frame
+(k = 0 .. 2R - 1) the slot reads word k once and both filters use it. The
+CIC output c[i] belongs to cycle n = iR + R - 1, so frame f delivers
+c[2f] and c[2f + 1].
+
+The decimating filter computes, during frame f + 1,
+
+    d[f] = sat16(rnd( sum_(k=0..2R-1) hd[k] c[2f + 1 - k], 15 ))
+
+for I and Q, so it has 2R taps and decimates by 2. The interpolating filter
+computes, during frame f + 2, two outputs from the decimator's outputs:
+
+    e[2f + p] = sat16(rnd( sum_(j=0..R-1) g[pR + j] d[f - j], 15 )),  p = 0, 1
+
+so words 0 .. R-1 hold phase 0 and words R .. 2R-1 phase 1 of a 2R-tap
+interpolating filter h_u (h_u[2j + p] = g[pR + j]). Output e[i] belongs to
+cycle n = (i + 5) R - 1. The accumulators are 37 bits wide, which holds 32
+products of 16 by 16 bits. Delay-line words that have not been written since
+the start count as zero.
+
+4.6 CIC interpolator
+--------------------
+
+The interpolator runs at full width, Wu = 16 + 4(N - 1) bits, with no
+pruning, because an error inside its integrators would be summed without
+bound. Its gain R^(N-1) is taken out by a right shift of Su(R) bits, the
+smallest Su with 2^Su >= R^(N-1); the rest is folded into the interpolating
+taps. With q_0[i] = e[i]:
+
+    comb k = 1 .. N:          q_k[i] = wrap_Wu( q_(k-1)[i] - q_(k-1)[i-1] )
+    zero insertion:           v_0[n] = q_N[i] if n = (i + 5) R - 1, else 0
+    integrator k = 1 .. N:    v_k[n] = wrap_Wu( v_k[n-1] + v_(k-1)[n] )
+    output:                   u[n]   = sat16(rnd(v_N[n], Su(R)))
+
+4.7 Up mixer and slot output
+----------------------------
+
+With c = C[m_u[n]] and s = S[m_u[n]]:
+
+    zi[n] = sat16(rnd(ui c - uq s, 13))
+    zq[n] = sat16(rnd(ui s + uq c, 13))
+
+which is u[n] multiplied by exp(+j theta_u). The slot's output register
+holds z[n] exactly D_slot = 40 core cycles after its input register holds
+x[n], for every R.
+
+4.8 Gains
+---------
+
+For R = 16 the CIC gains are exactly powers of two. For other R the
+decimator's residual gain 2^b(R) / R^N and the interpolator's
+2^Su(R) / R^(N-1) lie between 1 and 2 and are put into hd and g. With
+2R taps the filters have 4 taps at R = 2 and 32 at R = 16.
+
+5 Lane alignment
+================
+
+5.1 Write side
+--------------
+
+Lane N writes one word into its buffer on every lane clock edge while it is
+out of reset, a zero word when ``laneN_valid`` is low, and then steps its
+5-bit write pointer. The pointer is kept in binary and in a registered Gray
+copy, which alone crosses to ``core_clk`` through a two-stage synchronizer.
+
+5.2 Fill and residence
+----------------------
+
+The core reads one word per cycle from each lane that is up, at its read
+pointer rp. The observed fill is F = wp_sync - rp, a 5-bit difference taken
+as signed. Let T be the period and d_p the pointer bus delay (at most
+B_p = 6.0 ns). The residence of the word at rp, from its write edge to the
+core edge that starts its read, then lies between F T and (F + 1) T + B_p,
+because the synchronized pointer lags the write by one to two cycles. The
+entry is loaded by the select register one cycle later, so it is safe to read
+when the residence is at least B_d - T, where B_d = 6.0 ns bounds the path
+from an entry to the select register. F >= 0 therefore reads only written
+words, with at least 1.5 ns of margin.
+
+5.3 Placing the read pointer
+----------------------------
+
+Alignment of a lane starts with tracking. The read pointer is set to
+wp_sync - 8 and steps every cycle, and the minimum F_min of F over a window
+of 2^(``WINDOW`` + 6) cycles is recorded. The window must cover the full
+wander of the lane (about 800 cycles in the testbench). At the end of the
+window the read pointer is moved forward by F_min, so that the latest
+arrival seen reads at F = 0. The residence then lies between 0 and
+(0 + 1) T + B_p + 4 T = 5 T + B_p over 4 words of wander, less than 6 cycles
+with B_p = 6.0 ns. The lane-to-slot latency of the latest lane, with the
+select register and the slot's input register, is at most 7 T + B_p < 8 T.
+
+5.4 Aligning the markers
+------------------------
+
+After tracking, the lane waits for a word with its frame bit set at its read
+pointer. Two cases follow.
+
+* Group alignment, when no lane is up (after a realign command, or when the
+  first lanes are enabled): each waiting lane that reads its marker holds its
+  read pointer on that word. When every lane of the group holds, all are
+  released together, so their markers leave in the same cycle and the common
+  frame position is set to 0. A lane that has held for H_max = 7 cycles
+  while another has not yet found its marker releases, and the lanes without
+  a marker are marked ``UNFIT``.
+* Joining, when at least one lane is up: the lane reads its marker at frame
+  position p of the running lanes, and must hold for h = (L - p) mod L
+  cycles, where L is ``FRAME_LEN``. If h <= H_max it holds h cycles and comes
+  up with its marker at position 0; otherwise it is marked ``UNFIT`` and stays
+  down.
+
+A lane that holds h cycles has a residence of up to 5 T + B_p + h, at most
+12 words with h = 7, within the 16 entries. H_max covers the allowed skew of
+6 words and one word of pointer uncertainty. Every lane leaves aligned with
+the latest, so the latency of any lane is that of the latest plus its skew.
+
+5.5 Checks while up
+-------------------
+
+While lane N is up with hold h_N, F must stay within h_N .. h_N + 5, and its
+frame bit at the select register must be 1 exactly where the common frame
+position is 0. Either miss sets ``SLIP[N]``.
+
+6 Latency
+=========
+
+The table below gives the split of the lane-to-slot and slot-to-DAC
+latencies for the latest lane, at every lane phase and over 2 words of
+wander either way.
+
+===========================  =================================  ===============
+Path                         Stage                              Core cycles
+===========================  =================================  ===============
+lane port to slot input      residence in the elastic buffer    below 6
+                             select register                    1
+                             slot input register                1
+                             total for the latest lane          below 8
+slot output to DAC port      spine register                     1
+                             first adder stage                  1
+                             second stage, round and saturate   1
+                             DAC output register                1
+===========================  =================================  ===============
