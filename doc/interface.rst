@@ -151,7 +151,8 @@ Port                Dir    Bits   Description
 ``coef_rdata``      out    32     read data, valid with ``coef_ack``
 ``stat_running``    out    1      slot started: high from the cycle after the input register
                                   holds x[0] until ``cfg_enable`` falls
-``stat_clip``       out    1      one-cycle pulse when any saturation in the slot clips
+``stat_clip``       out    1      one-cycle pulse when a saturation in the slot clips, within
+                                  D_slot cycles of the input sample that caused it
 ==================  =====  =====  ==========================================================
 
 The ``cfg_`` inputs are static while the slot runs, except the two phase
@@ -190,7 +191,7 @@ slot outputs of cycle c. With k = ``DAC_CTRL.SHIFT`` and s the 18-bit sum of
 the four slots' I (or Q) outputs, the DAC sample is sat14(s) for k = 0 and
 sat14(floor((s + 2^(k-1)) / 2^k)) otherwise, where sat14 limits to -8192 ..
 8191. ``dac_valid`` in cycle c + 4 is high when ``stat_running`` of any slot
-was high in cycle c.
+was high in cycle c. A saturation of the DAC sample raises no flag.
 
 6 AHB-Lite transfers
 ====================

@@ -75,7 +75,8 @@ All arithmetic is on two's complement integers. ``a >> b`` is an arithmetic
 right shift (floor of a / 2^b). ``wrap_W(a)`` is a reduced to W bits,
 interpreted as signed. ``satB(a)`` limits a to -2^(B-1) .. 2^(B-1) - 1. The
 rounding used everywhere is round half up: ``rnd(a, b) = (a + 2^(b-1)) >> b``
-for b > 0, and ``rnd(a, 0) = a``. A saturation that changes its argument
+for b > 0, and ``rnd(a, 0) = a``. The sum a + 2^(b-1) is formed one bit wider
+than a, so it never wraps before the saturation. A saturation that changes its argument
 clips and raises ``stat_clip`` for one cycle.
 
 Time n counts core cycles from the slot's start. The slot's input sample is
@@ -195,8 +196,9 @@ the start count as zero.
 The interpolator runs at full width, Wu = 16 + 4(N - 1) bits, with no
 pruning, because an error inside its integrators would be summed without
 bound. Its gain R^(N-1) is taken out by a right shift of Su(R) bits, the
-smallest Su with 2^Su >= R^(N-1); the rest is folded into the interpolating
-taps. With q_0[i] = e[i]:
+largest Su with 2^Su <= R^(N-1); the rest is folded into the interpolating
+taps. Rounding down the shift keeps the residual gain at or below 1, so that
+it fits into taps of 15 fraction bits. With q_0[i] = e[i]:
 
     comb k = 1 .. N:          q_k[i] = wrap_Wu( q_(k-1)[i] - q_(k-1)[i-1] )
     zero insertion:           v_0[n] = q_N[i] if n = (i + 5) R - 1, else 0
@@ -219,8 +221,9 @@ x[n], for every R.
 ---------
 
 For R = 16 the CIC gains are exactly powers of two. For other R the
-decimator's residual gain 2^b(R) / R^N and the interpolator's
-2^Su(R) / R^(N-1) lie between 1 and 2 and are put into hd and g. With
+decimator's residual gain 2^b(R) / R^N lies between 1 and 2 and the
+interpolator's 2^Su(R) / R^(N-1) between 1/2 and 1, and both are put into
+hd and g, together with the gain of 2 that interpolation by 2 needs. With
 2R taps the filters have 4 taps at R = 2 and 32 at R = 16.
 
 5 Lane alignment
@@ -311,3 +314,30 @@ slot output to DAC port      spine register                     1
                              second stage, round and saturate   1
                              DAC output register                1
 ===========================  =================================  ===============
+
+7 Crossings and resets
+======================
+
+The crossings of the block are listed below. Every other path stays within
+one clock domain.
+
+=====================================  ==========  ================================================
+From                                   To          Scheme
+=====================================  ==========  ================================================
+``laneN_clk`` Gray write pointer       core_clk    two-stage synchronizer, at most 6.0 ns and
+                                                   1.5 ns of bit-to-bit spread
+lane buffer entries                    core_clk    read on the aligner's schedule by the select
+                                                   and frame-bit registers, at most 6.0 ns
+``laneN_rst_n``                        core_clk    reset synchronizer of the lane's read state
+``hclk`` request level, held address   core_clk    synchronizer, qualified data
+and write data
+core acknowledge level, read data and  hclk        synchronizer, qualified data
+response
+core reset state                       hclk        synchronizer
+``core_rst_n``, ``laneN_rst_n``        own domain  asynchronous assertion, synchronized release
+=====================================  ==========  ================================================
+
+``hresetn`` is released synchronously to ``hclk`` by the fabric, as AHB-Lite
+requires, so it is timed as a synchronous input and drives the subordinate
+without a release synchronizer. Each reset acts on its own domain alone, as
+the interface document gives in section 8.

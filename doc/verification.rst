@@ -20,6 +20,11 @@ with the model cycle by cycle.
 2 Case files
 ============
 
+Each case file begins with one comment line naming its generator, which
+``$readmemh`` skips. The line counts below count data lines only. The
+committed files are the reference: regenerate a case only together with its
+expected output.
+
 2.1 Lane streams
 ----------------
 
@@ -68,3 +73,22 @@ Case            Settings
 Every case has invalid words on some lanes. In ``r5`` slots 0 and 1 share
 lane 2; in the other cases each slot takes a lane of its own, never its own
 number in ``mixed``.
+
+3 Model commands
+================
+
+The model's commands are listed below. Each exits with 1 when a check fails.
+
+=============================================  ===========================================================
+Command                                        Result
+=============================================  ===========================================================
+``python3 model/dcss_model.py --selftest``     tables, sine symmetry, CIC shifts, DC gain at R = 16, a
+                                               tone moved by both oscillators
+``python3 model/dcss_model.py --case DIR``     recomputes a case's expected output and compares it
+``python3 model/gen_cases.py``                 writes the four cases
+``python3 model/cic_drift.py``                 interpolator and slot at R = 16, N = 6, DC and full-scale
+                                               inputs over 2 to 4 million samples, no drift (review R7);
+                                               ``--prune`` truncates one bit in the third integrator and
+                                               must fail
+``python3 model/response.py``                  channel response at R = 2 and R = 16 (review R11)
+=============================================  ===========================================================
