@@ -12,7 +12,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_tables  # noqa: E402
 
-ORDER = 5
+ORDER = 3
 FRAME_LEN = 1024
 SECTION_LEN = 3072
 SLOT_COUNT = 4

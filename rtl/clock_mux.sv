@@ -1,0 +1,20 @@
+// ==========================================================================
+// clock_mux.sv: test clock multiplexer
+// ==========================================================================
+
+module clock_mux (
+  input  logic functional_clk,
+  input  logic test_clk,
+  input  logic test_mode,
+  output logic clk
+);
+
+  // kit cell, so that synthesis keeps one known glitch-free mux on the tree
+  sg13g2_mux2_2 u_mux (
+    .A0 (functional_clk),
+    .A1 (test_clk),
+    .S  (test_mode),
+    .X  (clk)
+  );
+
+endmodule
