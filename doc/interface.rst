@@ -319,9 +319,12 @@ slot and the read sides of all lane buffers are held in reset, and the DAC
 outputs are zero. The ``hclk`` side sees the core reset state through a
 synchronizer. A transfer that starts while ``core_rst_n`` is low, or within
 4 ``hclk`` cycles after it rises, ends with ERROR; one that starts 8 or more
-``hclk`` cycles after it rises is served. Between those times either outcome
+``hclk`` cycles after it rises is served. The core side signals that it is
+ready 6 core cycles after its reset synchronizer releases. Between those times either outcome
 can occur. A transfer that is waiting for the core when the core reset
-asserts ends with ERROR. After a core reset every register holds its reset
+asserts ends with ERROR if the core has not yet done it, and with OKAY if the
+core did it before the reset; the order is free, and both outcomes leave
+every register at its reset value. After a core reset every register holds its reset
 value, so software must enable the lanes and slots again. The lane write
 sides are not affected.
 
@@ -334,7 +337,10 @@ register file and the data path are not affected. A transfer that had
 crossed to the core domain when ``hresetn`` fell is either done completely
 or not at all; the held address and data are not cleared by the reset, so a
 register is never written with a partial value. A transfer in the first
-``hclk`` cycle after ``hresetn`` rises is accepted and served.
+``hclk`` cycle after ``hresetn`` rises is accepted and served. It crosses to
+the core no earlier than 7 ``hclk`` cycles after the release, so that a late
+acknowledge of a transfer cut short by the reset is never taken for its
+own; it only has more wait states.
 
 8.3 Lane reset
 --------------

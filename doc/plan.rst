@@ -254,37 +254,49 @@ words, with at least 1.5 ns of margin.
 5.3 Placing the read pointer
 ----------------------------
 
-Alignment of a lane starts with tracking. The read pointer is set to
-wp_sync - 8 and steps every cycle, and the minimum F_min of F over a window
-of 2^(``WINDOW`` + 6) cycles is recorded. The window must cover the full
-wander of the lane (about 800 cycles in the testbench). At the end of the
-window the read pointer is moved forward by F_min, so that the latest
-arrival seen reads at F = 0. The residence then lies between 0 and
-(0 + 1) T + B_p + 4 T = 5 T + B_p over 4 words of wander, less than 6 cycles
-with B_p = 6.0 ns. The lane-to-slot latency of the latest lane, with the
-select register and the slot's input register, is at most 7 T + B_p < 8 T.
+Alignment of a lane starts with tracking. A free-running timer in the core
+domain ticks every 2^(``WINDOW`` + 6) cycles. A lane that is to be aligned
+first waits until its synchronized write pointer is seen to move, so that a
+write side that leaves reset late cannot lower the minimum, then sets its
+read pointer to wp_sync - 8 and steps it every cycle. From the next tick to
+the one after, it records the minimum F_min of F. Lanes enabled together
+therefore track over the same window, which lasts one to two periods of the
+timer and must cover the full wander of the lane (about 800 cycles in the
+testbench). At the end of the window the read pointer is moved forward by
+F_min, so that the latest arrival seen reads at F = 0. The residence then
+lies between 0 and (0 + 1) T + B_p + 4 T = 5 T + B_p over 4 words of wander,
+less than 6 cycles with B_p = 6.0 ns. The lane-to-slot latency of the latest
+lane, with the select register and the slot's input register, is at most
+7 T + B_p < 8 T.
 
 5.4 Aligning the markers
 ------------------------
 
-After tracking, the lane waits for a word with its frame bit set at its read
-pointer. Two cases follow.
+After tracking, the lane searches for its marker. The frame bit of the word
+at the read pointer reaches the aligner one cycle after the read, through
+the frame-bit register, so a lane holds its read pointer on the word after
+its marker. It comes up with that word, at frame position 1, and a slot
+that is enabled before the lanes come up starts on the next marker. Two
+cases follow.
 
 * Group alignment, when no lane is up (after a realign command, or when the
-  first lanes are enabled): each waiting lane that reads its marker holds its
-  read pointer on that word. When every lane of the group holds, all are
-  released together, so their markers leave in the same cycle and the common
-  frame position is set to 0. A lane that has held for H_max = 7 cycles
-  while another has not yet found its marker releases, and the lanes without
-  a marker are marked ``UNFIT``.
-* Joining, when at least one lane is up: the lane reads its marker at frame
+  first lanes are enabled): the group is the lanes that have finished
+  tracking. Each lane that finds its marker holds. When every lane of the
+  group holds, all are released together, so their markers have left in
+  the same cycle and the common frame position counts from there. When a
+  lane has held for H_max = 7 cycles while another has not yet found its
+  marker, every hold is dropped (each held pointer steps forward by its
+  hold) and the group searches the next frame, because an early lane's
+  marker can pass just before the search begins. A lane still without a
+  marker at the second such time-out is marked ``UNFIT``.
+* Joining, when at least one lane is up: the lane finds its marker at frame
   position p of the running lanes, and must hold for h = (L - p) mod L
   cycles, where L is ``FRAME_LEN``. If h <= H_max it holds h cycles and comes
-  up with its marker at position 0; otherwise it is marked ``UNFIT`` and stays
-  down.
+  up in step with the running lanes; otherwise it is marked ``UNFIT`` and
+  stays down.
 
-A lane that holds h cycles has a residence of up to 5 T + B_p + h, at most
-12 words with h = 7, within the 16 entries. H_max covers the allowed skew of
+A lane that holds h cycles has a residence of up to 5 T + B_p + h, below 13
+words with h = 7, within the 16 entries. H_max covers the allowed skew of
 6 words and one word of pointer uncertainty. Every lane leaves aligned with
 the latest, so the latency of any lane is that of the latest plus its skew.
 
