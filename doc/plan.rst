@@ -82,7 +82,7 @@ clips and raises ``stat_clip`` for one cycle.
 Time n counts core cycles from the slot's start. The slot's input sample is
 x[n] (xi, xq, 12 bits each), with x[0] the frame-marker word that starts the
 slot. Every state of the slot is zero at n = 0, and samples at negative
-indices are zero. N is the CIC order, a design parameter (section 9), and R
+indices are zero. N is the CIC order, a design parameter (section 10), and R
 (2 to 16) is ``SLOT_RATE``.
 
 4.2 Numerically controlled oscillators
@@ -353,3 +353,111 @@ core reset state                       hclk        synchronizer
 requires, so it is timed as a synchronous input and drives the subordinate
 without a release synchronizer. Each reset acts on its own domain alone, as
 the interface document gives in section 8.
+
+8 Floorplan
+===========
+
+8.1 Partition
+-------------
+
+The slot is sized from the synthesis at CIC order 3 (section 10). Its ports
+lie on the part of its spine edge nearest the crossbar, that is the west
+part of its north edge. The SRAMs have their signal pins along one long
+edge, and two 2P macros (1406 um) do not fit side by side on the partition's
+edge, so ``u_dec_state`` and ``u_coef`` lie along the far (south) edge,
+mirrored (MX) so that their pins face the logic, and ``u_int_state`` lies
+along the spine edge east of the ports in R0. The down path runs from the
+input pins south to the decimating filter, and the up path returns past
+``u_int_state`` to the output pins. A 40 um halo round each SRAM keeps its
+pin side free for routing. The derivation of the outline is given below.
+
+==============================  ================================================
+Item                            Value
+==============================  ================================================
+standard cells                  292,600 um2 (23,000 cells with buffers)
+SRAMs                           2 x 702.83 x 136.97 + 416.64 x 118.78
+                                = 242,022 um2
+core at 52% utilization         (292,600 + 242,022) / 0.52 = 1,028,100 um2
+width                           702.83 + 416.64 + 60 um channel, 1179.84 um
+                                (2458 sites)
+height                          1,028,100 / 1179.84 = 871 um, 869.40 um
+                                (230 rows), so 52.1% and 1.36:1
+die                             1189.44 x 876.96 um
+==============================  ================================================
+
+Signals route on Metal1 to Metal5. The grid uses Metal5 and TopMetal1, with
+Metal5 straps crossing the SRAMs' Metal4 supply pins, and the partition's
+supply pins lie on TopMetal1.
+
+8.2 Top
+-------
+
+The four partitions sit in two rows of two around a horizontal spine that
+carries the crossbar outputs, the slot outputs, the settings and the
+coefficient bus. The north row is mirrored (MX), so every partition's ports
+face the spine. The channel between the partition columns holds no logic.
+The west region holds the PLL keep-out, with lanes 0 and 1 and their buffer
+write sides above it and lanes 2 and 3 below it; the buffer read sides, the
+aligner and the crossbar lie east of it at the spine's west end. The east
+region holds the AHB subordinate and register file under the AHB pins and
+the stacking adder beside the DAC pins. The derivation is given below.
+
+==============================  ================================================
+Item                            Value
+==============================  ================================================
+two rows and the spine          2 x 876.96 + 49.14 = 1803.06 um
+die height                      1825.74 um with a margin of 3 rows each side
+die width at 2:1                3651.36 um
+keep-out                        1825.74 / 5 = 365.15 um square, centred on the
+                                west edge
+west region                     772.80 um
+two columns and their channel   2 x 1189.44 + 49.92 = 2428.80 um
+east region                     429.60 um
+==============================  ================================================
+
+The top's own cells (8,000 with buffers, 184,000 um2) take about 10% of the
+core left beside the partitions, so they are placed at a density of 0.5
+near their pins. Over the keep-out the top has no cells and no routing
+other than TopMetal2 power. The top routes signals on Metal1 to TopMetal1,
+with its grid on TopMetal1 and TopMetal2 and the partitions joined from
+TopMetal2.
+
+9 Clock, power and scan
+=======================
+
+The core clock enters at the south edge below the channel between the two
+partition columns. Its tree runs to the four partition clock pins and the
+top's core-domain regions; inside each partition a tree feeds the flops and
+the SRAM clock pins. The insertion delay must be at most 5.1 ns and the
+skew at most 0.8 ns over partition and top registers together, measured
+from flat timing. Each lane clock tree is local to its write side, with at
+most 2.7 ns of insertion and 0.5 ns of skew.
+
+The static IR drop limit of 3% per rail is shared as 1.5% in the partition
+and 1.5% in the top, because the drops of the two levels add.
+
+Scan chains hold at most 1,000 flops and never mix clock domains. Each
+partition has 4 chains whose ends reach top scan ports directly. The top
+has one chain for each lane clock, one for ``hclk`` and three for its own
+core-clock flops. No chain ends on the first stage of a synchronizer. Clock
+gates (``clock_gate``, on ``sg13g2_slgcp_1``), synchronizers and test clock
+multiplexers are wrapper modules.
+
+10 Sizing
+=========
+
+The CIC order N per rail sets the slot's size most. The first synthesis
+gave 22,307, 24,225, 26,308 and 28,893 logic cells per slot at N = 3 to 6,
+against the plan's 18,000, so N = 3 was set, which comes nearest both the
+per-slot and the total target (runs/01_trial_synthesis.rst). Throughput
+does not depend on N; the alias rejection at the channel edge does.
+
+11 Verification and sign-off
+============================
+
+The reference model and the testbench are described in the verification
+plan (doc/verification.rst). Sign-off runs at two levels. ``slot`` is signed
+off first, tested where it stands by the top's testbench (``dut.u_slot0``),
+then ``dcss`` with the four partitions as hardened macros. Flat timing of
+the whole block gives the Gray-bus delay and spread at both corners and the
+core clock's insertion and skew.
