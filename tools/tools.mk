@@ -55,6 +55,14 @@ define layout_script
 	$(call layout,$(1),run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))))
 endef
 
+# Layout check session
+# $(1) script; the caller names the layout and its inputs in the
+# environment. The layout tool runs it, since only it reads the flow's
+# databases.
+define layout_check
+$(PNR_TOOL) -no_init -no_splash -exit $(1)
+endef
+
 # Versions
 tool-versions:
 	@$(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(EQUIV_TOOL) --version; $(SIM_TOOL) --version
