@@ -11,6 +11,7 @@ SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SC_LEF       := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 STD_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STD_FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SDC_HELPERS  := /opt/signoff
 SRAM_2P      := RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_1P      := RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -19,8 +20,10 @@ SRAM_1P      := RM_IHPSG13_1P_256x32_c2_bm_bist
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 include tools/tools.mk
+include tools/checks.mk
 
-.PHONY: all slot dcss synth-slot place-slot route-slot synth-dcss place-dcss clean
+.PHONY: all slot dcss synth-slot place-slot cts-slot grt-slot route-slot final-slot \
+        synth-dcss place-dcss cts-dcss grt-dcss route-dcss clean
 all: slot dcss
 
 # ==========================================================================
@@ -32,16 +35,21 @@ RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard 
 
 slot_RTL             ?= $(RTL)
 slot_SDC             ?= constraints/slot_func.sdc
+slot_CHECK_SDCS      ?= $(slot_SDC) constraints/slot_shift.sdc
 slot_MACRO_LEFS      := $(SRAM_DIR)/lef/$(SRAM_2P).lef $(SRAM_DIR)/lef/$(SRAM_1P).lef
 slot_MACRO_SLOW_LIBS := $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib \
                         $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
+slot_MACRO_FAST_LIBS := $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib
 slot_MACRO_INSTANCES := u_dec_state/u_macro u_int_state/u_macro u_coef/u_macro
 slot_PARAMETERS      ?=
+slot_LAYOUT_LOAD     := 0.8
 
-# The top is built with the slot as a black box; its layout reads the slot's
-# abstract.
+# The top is built with the slot as a black box; its layout reads the routed
+# slot's views and GDS.
 dcss_RTL             ?= $(RTL)
 dcss_SDC             ?= constraints/dcss_func.sdc
+dcss_CHECK_SDCS      ?= $(dcss_SDC) constraints/dcss_shift.sdc
 dcss_BLACKBOXES      := slot
 
 export SLOT_SDC := $(slot_SDC)
@@ -61,23 +69,33 @@ define stage
 	else rm -f $(1) && $(MAKE) --no-print-directory $(3) && $(STAMP) write $(1) $(2); fi
 endef
 
+# Each level's scripts, without the other level's own
 FLOW_SCRIPTS := $(wildcard flow/scripts/*.tcl)
+slot_SCRIPTS := $(filter-out flow/scripts/dcss_%,$(FLOW_SCRIPTS))
+dcss_SCRIPTS := $(filter-out flow/scripts/slot_%,$(FLOW_SCRIPTS))
 
 # Per level: stamps and their inputs
 define level_stages
 $(1)_SYNTH_STAMP     := $(BUILD)/$(1)/stamps/synth
 $(1)_FLOORPLAN_STAMP := $(BUILD)/$(1)/stamps/floorplan
 $(1)_PLACE_STAMP     := $(BUILD)/$(1)/stamps/place
+$(1)_CTS_STAMP       := $(BUILD)/$(1)/stamps/cts
+$(1)_GRT_STAMP       := $(BUILD)/$(1)/stamps/grt
 $(1)_ROUTE_STAMP     := $(BUILD)/$(1)/stamps/route
+$(1)_FINAL_STAMP     := $(BUILD)/$(1)/stamps/final
 $(1)_SYNTH_INPUTS     = $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk $$(if $$($(1)_PARAMETERS),$$(BUILD)/$(1)/parameters)
-$(1)_FLOORPLAN_INPUTS = $$($(1)_SYNTH_STAMP) flow/$(1)/config.mk $(FLOW_SCRIPTS) $$($(1)_FLOORPLAN_EXTRA)
+$(1)_FLOORPLAN_INPUTS = $$($(1)_SYNTH_STAMP) $(BUILD)/$(1)/layout.sdc flow/$(1)/config.mk $$($(1)_SCRIPTS) \
+                        $$($(1)_FLOORPLAN_EXTRA)
 $(1)_PLACE_INPUTS     = $$($(1)_FLOORPLAN_STAMP) flow/$(1)/config.mk
-$(1)_ROUTE_INPUTS     = $$($(1)_PLACE_STAMP) flow/$(1)/config.mk
+$(1)_CTS_INPUTS       = $$($(1)_PLACE_STAMP) flow/$(1)/config.mk
+$(1)_GRT_INPUTS       = $$($(1)_CTS_STAMP) flow/$(1)/config.mk
+$(1)_ROUTE_INPUTS     = $$($(1)_GRT_STAMP) flow/$(1)/config.mk
+$(1)_FINAL_INPUTS     = $$($(1)_ROUTE_STAMP) flow/$(1)/config.mk
 endef
 $(eval $(call level_stages,slot))
 $(eval $(call level_stages,dcss))
 
-dcss_FLOORPLAN_EXTRA = $(BUILD)/slot/stamps/abstract
+dcss_FLOORPLAN_EXTRA = $(BUILD)/slot/stamps/views
 
 # ==========================================================================
 # Slot
@@ -86,16 +104,25 @@ dcss_FLOORPLAN_EXTRA = $(BUILD)/slot/stamps/abstract
 synth-slot:
 	$(call stage,$(slot_SYNTH_STAMP),$(slot_SYNTH_INPUTS),do-synth-slot)
 
-place-slot: synth-slot
+place-slot: synth-slot $(BUILD)/slot/layout.sdc
 	$(call stage,$(slot_FLOORPLAN_STAMP),$(slot_FLOORPLAN_INPUTS),do-floorplan-slot)
 	$(call stage,$(slot_PLACE_STAMP),$(slot_PLACE_INPUTS),do-place-slot)
 
-# Clock tree and global route of the slot
-route-slot: place-slot
+cts-slot: place-slot
+	$(call stage,$(slot_CTS_STAMP),$(slot_CTS_INPUTS),do-cts-slot)
+
+grt-slot: cts-slot
+	$(call stage,$(slot_GRT_STAMP),$(slot_GRT_INPUTS),do-grt-slot)
+
+route-slot: grt-slot
 	$(call stage,$(slot_ROUTE_STAMP),$(slot_ROUTE_INPUTS),do-route-slot)
 
-slot: place-slot
-	$(call stage,$(BUILD)/slot/stamps/abstract,$(slot_PLACE_STAMP),do-abstract-slot)
+final-slot: route-slot
+	$(call stage,$(slot_FINAL_STAMP),$(slot_FINAL_INPUTS),do-final-slot)
+
+# LEF and timing views of the routed slot
+slot: final-slot
+	$(call stage,$(BUILD)/slot/stamps/views,$(slot_FINAL_STAMP) scripts/merge_abstract.py,do-views-slot)
 
 # ==========================================================================
 # Top
@@ -104,17 +131,37 @@ slot: place-slot
 synth-dcss:
 	$(call stage,$(dcss_SYNTH_STAMP),$(dcss_SYNTH_INPUTS),do-synth-dcss)
 
-place-dcss: synth-dcss slot
+place-dcss: synth-dcss slot $(BUILD)/dcss/layout.sdc
 	$(call stage,$(dcss_FLOORPLAN_STAMP),$(dcss_FLOORPLAN_INPUTS),do-floorplan-dcss)
 	$(call stage,$(dcss_PLACE_STAMP),$(dcss_PLACE_INPUTS),do-place-dcss)
 
-dcss: place-dcss
+cts-dcss: place-dcss
+	$(call stage,$(dcss_CTS_STAMP),$(dcss_CTS_INPUTS),do-cts-dcss)
+
+grt-dcss: cts-dcss
+	$(call stage,$(dcss_GRT_STAMP),$(dcss_GRT_INPUTS),do-grt-dcss)
+
+route-dcss: grt-dcss
+	$(call stage,$(dcss_ROUTE_STAMP),$(dcss_ROUTE_INPUTS),do-route-dcss)
+
+dcss: route-dcss
+	$(call stage,$(dcss_FINAL_STAMP),$(dcss_FINAL_INPUTS),do-final-dcss)
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+# Every level is rebuilt first, then judged from the bottom up.
+
+.PHONY: signoff
+signoff: slot dcss
+	signoff run signoff/slot.toml
+	signoff run signoff/dcss.toml
 
 # ==========================================================================
 # Stage work
 # ==========================================================================
 
-.PHONY: do-synth-% do-floorplan-% do-place-% do-route-% do-abstract-slot
+.PHONY: do-synth-% do-floorplan-% do-place-% do-cts-% do-grt-% do-route-% do-final-% do-views-slot
 
 do-synth-%:
 	$(call synthesize,$*)
@@ -122,11 +169,30 @@ do-synth-%:
 	  > $(BUILD)/$*/synth/cells.txt
 	cat $(BUILD)/$*/synth/cells.txt
 
+# The layout's copy of the constraints leaves scan_en free, so that timing
+# repair sees the shift paths and fixes their hold; sign-off holds it in
+# each mode. At the slot, the copy loads every output with LAYOUT_LOAD (pF):
+# the top can only buffer a slot's output beyond the spine, so the slot
+# drives up to 2 mm of wire itself (0.6 pF seen). The copy is rewritten
+# only when it changes, since the floorplan's stamp takes it in.
+LOAD_LINE = ^set_load  *[0-9.]*  *\[all_outputs\]
+$(BUILD)/%/layout.sdc: FORCE
+	mkdir -p $(@D)
+	grep -q '^set_case_analysis 0 \[get_ports scan_en\]' $($*_SDC)
+	grep -v '^set_case_analysis 0 \[get_ports scan_en\]' $($*_SDC) \
+	  $(if $($*_LAYOUT_LOAD),| sed 's/$(LOAD_LINE)/set_load $($*_LAYOUT_LOAD) [all_outputs]/') > $@.new
+	$(if $($*_LAYOUT_LOAD),grep -q '^set_load $($*_LAYOUT_LOAD) ' $@.new)
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+.PHONY: FORCE
+FORCE:
+
 # The synthesized netlist enters the flow under the flow's own names.
 do-floorplan-%:
 	mkdir -p $(BUILD)/$*/results
 	cp $(BUILD)/$*/synth/$*.v $(BUILD)/$*/results/1_2_yosys.v
-	cp $($*_SDC) $(BUILD)/$*/results/1_2_yosys.sdc
+	cp $(BUILD)/$*/layout.sdc $(BUILD)/$*/results/1_2_yosys.sdc
 	$(call layout,$*,do-1_synth do-floorplan)
 
 # Placement ends with the flow's timing repair, and the repaired database
@@ -137,18 +203,111 @@ do-place-%:
 	$(call layout_script,$*,flow/scripts/report_place.tcl)
 	$(MAKE) --no-print-directory picture-$* check-$*
 
-do-route-%:
-	$(call layout,$*,do-cts do-grt)
+do-cts-%:
+	$(call layout,$*,do-cts)
+	$(call layout_script,$*,flow/scripts/report_cts.tcl)
 
-# Abstract of the placed slot, one corner a session
+# The stage summaries keep the router's congestion and violation lines too.
+do-grt-%:
+	$(call layout,$*,do-grt)
+	$(call layout_script,$*,flow/scripts/report_grt.tcl)
+	grep -h -A12 'GRT-0096' $(BUILD)/$*/logs/5_1_grt.log >> $(BUILD)/$*/5_1_grt_summary.txt
+	grep -h 'GRT-9010\|GRT-9011\|GRT-0012\|ANT-000' $(BUILD)/$*/logs/5_1_grt.log >> $(BUILD)/$*/5_1_grt_summary.txt
+
+do-route-%:
+	$(call layout,$*,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	grep -h 'DRT-0199\|GRT-0012\|ANT-000\|Total wire length =' $(BUILD)/$*/logs/5_2_route.log \
+	  > $(BUILD)/$*/5_2_route_summary.txt
+
+# Final database, DEF, netlist and parasitics, then the merged GDS, the
+# picture and the scan chains; the top is timed flat with its slots too.
+do-final-%:
+	$(call layout,$*,do-finish)
+	$(call layout,$*,do-gds)
+	$(call layout_script,$*,flow/scripts/report_final.tcl)
+	$(MAKE) --no-print-directory final-picture-$* check-scan-$* CHECK_STAGE=6_final
+	$(if $(filter dcss,$*),$(MAKE) --no-print-directory flat-clock)
+
+# Views of the routed slot, one corner a session
 # The views are written from the constraints without set_driving_cell,
-# whose slow library the fast session lacks and which would count the
-# driver into every arc.
-do-abstract-slot:
-	cp $(BUILD)/slot/results/3_place.odb $(BUILD)/slot/results/3_views.odb
-	grep -v '^set_driving_cell' $(BUILD)/slot/results/3_place.sdc > $(BUILD)/slot/results/3_views.sdc
-	$(call layout,slot,do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=slow)
-	$(call layout,slot,do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=fast)
+# whose slow library the other sessions lack and which would count the
+# driver into every arc. The LEF keeps the outlines of the supply shapes on
+# Metal5 and TopMetal1, where the top routes over the slot.
+do-views-slot:
+	cp $(BUILD)/slot/results/6_final.odb $(BUILD)/slot/results/6_views.odb
+	cp $(BUILD)/slot/results/6_final.spef $(BUILD)/slot/results/6_views.spef
+	grep -v '^set_driving_cell' $(BUILD)/slot/results/6_final.sdc > $(BUILD)/slot/results/6_views.sdc
+	$(call layout,slot,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow)
+	$(call layout,slot,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typ)
+	$(call layout,slot,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast)
+	$(call layout_script,slot,flow/scripts/slot_open_abstract.tcl)
+	python3 scripts/merge_abstract.py $(BUILD)/slot/results/slot.lef $(BUILD)/slot/objects/slot_open.lef \
+	  Metal5 TopMetal1 > $(BUILD)/slot/results/slot_merged.lef
+	mv $(BUILD)/slot/results/slot_merged.lef $(BUILD)/slot/results/slot.lef
+
+# Clock arrivals and slack over the routed top and slots, as one design
+.PHONY: flat-clock
+flat-clock:
+	FLAT_SLOT_NETLIST=$(BUILD)/slot/results/6_final.v FLAT_SLOT_SPEF=$(BUILD)/slot/results/6_final.spef \
+	  FLAT_TOP_NETLIST=$(BUILD)/dcss/results/6_final.v FLAT_TOP_SPEF=$(BUILD)/dcss/results/6_final.spef \
+	  FLAT_SDC=$(dcss_SDC) FLAT_REPORT=$(BUILD)/dcss/flat_clock.txt \
+	  FLAT_SLOW_LIBS="$(STD_SLOW_LIB) $(slot_MACRO_SLOW_LIBS)" FLAT_FAST_LIBS="$(STD_FAST_LIB) $(slot_MACRO_FAST_LIBS)" \
+	  $(call layout_check,scripts/flat_clock.tcl) > $(BUILD)/dcss/logs/flat_clock.log 2>&1 \
+	  || { tail -20 $(BUILD)/dcss/logs/flat_clock.log; exit 1; }
+	cat $(BUILD)/dcss/flat_clock.txt
+
+# ==========================================================================
+# Placement check for CI
+# ==========================================================================
+# The slot through global placement, then its constraints, macros and
+# supply pins in each mode.
+
+CHECK_LIBS = $(STD_SLOW_LIB) $($*_MACRO_SLOW_LIBS) $(if $(filter dcss,$*),$(BUILD)/slot/results/slot_slow.lib)
+
+.PHONY: ci-place check-placed-% check-scan-% check-placed-fail
+ci-place: synth-slot $(BUILD)/slot/layout.sdc
+	$(call stage,$(slot_FLOORPLAN_STAMP),$(slot_FLOORPLAN_INPUTS),do-floorplan-slot)
+	$(call layout,slot,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(MAKE) --no-print-directory check-placed-slot CHECK_STAGE=3_3_place_gp
+
+CHECK_STAGE ?= 3_place
+check-placed-%:
+	@for sdc in $($*_CHECK_SDCS); do \
+	  CHECK_DB=$(BUILD)/$*/results/$(CHECK_STAGE).odb CHECK_SDC=$$sdc CHECK_LIBS="$(CHECK_LIBS)" \
+	    $(call layout_check,scripts/check_placed.tcl) > $(BUILD)/$*/check_placed_$$(basename $$sdc .sdc).txt 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|info)' $(BUILD)/$*/check_placed_$$(basename $$sdc .sdc).txt | grep -v '^pass'; \
+	  echo "check_placed $* $$sdc: exit $$status"; test $$status -eq 0 || exit 1; \
+	done
+
+# Scan chains of a level against their list
+check-scan-%:
+	CHECK_DB=$(BUILD)/$*/results/$(CHECK_STAGE).odb CHECK_CHAINS=$(BUILD)/$*/scan_chains.txt \
+	  CHECK_SDC=$($*_SDC) CHECK_LIBS="$(CHECK_LIBS)" \
+	  $(call layout_check,scripts/check_scan.tcl) > $(BUILD)/$*/check_scan.txt 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL)' $(BUILD)/$*/check_scan.txt; exit $$status
+
+# The check must fail on an SDC that names a cell that isn't there, on one
+# that leaves outputs unconstrained, on a DEF whose SRAM is moved off the
+# manufacturing grid and on a database with an open supply pin.
+check-placed-fail: place-slot
+	{ cat $(slot_SDC); echo 'set_false_path -to [get_cells u_missing_stage*]'; } > $(BUILD)/slot/bogus.sdc
+	! CHECK_DB=$(BUILD)/slot/results/3_place.odb CHECK_SDC=$(BUILD)/slot/bogus.sdc CHECK_LIBS="$(STD_SLOW_LIB) $(slot_MACRO_SLOW_LIBS)" \
+	  $(call layout_check,scripts/check_placed.tcl) > $(BUILD)/slot/check_placed_bogus_sdc.txt 2>&1
+	grep '^FAIL' $(BUILD)/slot/check_placed_bogus_sdc.txt
+	grep -v '^set_output_delay.*register_outputs' $(slot_SDC) > $(BUILD)/slot/open_outputs.sdc
+	! CHECK_DB=$(BUILD)/slot/results/3_place.odb CHECK_SDC=$(BUILD)/slot/open_outputs.sdc CHECK_LIBS="$(STD_SLOW_LIB) $(slot_MACRO_SLOW_LIBS)" \
+	  $(call layout_check,scripts/check_placed.tcl) > $(BUILD)/slot/check_placed_open_outputs.txt 2>&1
+	grep -A1 '^FAIL' $(BUILD)/slot/check_placed_open_outputs.txt
+	python3 scripts/offgrid_def.py $(BUILD)/slot/results/3_place.def $(BUILD)/slot/offgrid.def u_dec_state/u_macro
+	! CHECK_LEFS="$(TECH_LEF) $(SC_LEF) $(slot_MACRO_LEFS)" CHECK_DEF=$(BUILD)/slot/offgrid.def CHECK_SDC=$(slot_SDC) \
+	  CHECK_LIBS="$(STD_SLOW_LIB) $(slot_MACRO_SLOW_LIBS)" \
+	  $(call layout_check,scripts/check_placed.tcl) > $(BUILD)/slot/check_placed_offgrid.txt 2>&1
+	grep '^FAIL' $(BUILD)/slot/check_placed_offgrid.txt
+	CHECK_DB=$(BUILD)/slot/results/3_place.odb LOOSE_DB=$(BUILD)/slot/loose_supply.odb \
+	  $(call layout_check,scripts/loose_supply.tcl) > $(BUILD)/slot/loose_supply.log 2>&1
+	! CHECK_DB=$(BUILD)/slot/loose_supply.odb CHECK_SDC=$(slot_SDC) CHECK_LIBS="$(STD_SLOW_LIB) $(slot_MACRO_SLOW_LIBS)" \
+	  $(call layout_check,scripts/check_placed.tcl) > $(BUILD)/slot/check_placed_loose_supply.txt 2>&1
+	grep '^FAIL' $(BUILD)/slot/check_placed_loose_supply.txt
 
 # ==========================================================================
 # Pictures and floorplan checks
@@ -158,11 +317,16 @@ SLOT_LEF := $(BUILD)/slot/results/slot.lef
 VIEW_LEFS = $(TECH_LEF) $(SC_LEF) $(slot_MACRO_LEFS) $(if $(filter dcss,$*),$(SLOT_LEF))
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: picture-% check-% check-fail
+.PHONY: picture-% final-picture-% check-% check-fail
 picture-%:
 	QT_QPA_PLATFORM=offscreen LEFS="$(VIEW_LEFS)" DEF=$(BUILD)/$*/results/3_place.def \
 	  IMAGE=$(BUILD)/$*/place.png $(OPENROAD) flow/scripts/save_picture.tcl \
 	  > $(BUILD)/$*/logs/picture.log 2>&1
+
+final-picture-%:
+	QT_QPA_PLATFORM=offscreen LEFS="$(VIEW_LEFS)" DEF=$(BUILD)/$*/results/6_final.def \
+	  IMAGE=$(BUILD)/$*/final.png $(OPENROAD) flow/scripts/save_picture.tcl \
+	  > $(BUILD)/$*/logs/final_picture.log 2>&1
 
 check-%:
 	LEVEL=$* LEFS="$(VIEW_LEFS)" DEF=$(BUILD)/$*/results/3_place.def CONFIG=flow/$*/config.mk \
@@ -176,7 +340,6 @@ check-fail:
 	! LEVEL=slot LEFS="$(TECH_LEF) $(SC_LEF) $(slot_MACRO_LEFS)" DEF=$(BUILD)/slot/spoiled.def \
 	  CONFIG=flow/slot/config.mk $(OPENROAD) scripts/check_floorplan.tcl \
 	  2>&1 | tee $(BUILD)/slot/check_floorplan_spoiled.txt; test $${PIPESTATUS[0]} -ne 0
-
 
 clean:
 	rm -rf $(BUILD)/slot $(BUILD)/dcss

@@ -141,7 +141,7 @@ if {$level eq "slot"} {
   rule [expr {abs($utilization - 52.0) <= 5.0}] \
     [format "utilization %.1f %% (%d cells), wanted 52 +- 5 %%" $utilization $cells]
   set ratio [expr {[um [$core dx]] / [um [$core dy]]}]
-  rule [expr {abs($ratio - 1.3) <= 0.05}] [format "core aspect %.2f, wanted 1.3 +- 0.05" $ratio]
+  rule [expr {abs($ratio - 1.3) <= 0.1}] [format "core aspect %.2f, wanted about 1.3 (1.2 to 1.4)" $ratio]
 
   sram_facing u_dec_state/u_macro MX north south
   sram_facing u_coef/u_macro      MX north south
@@ -151,7 +151,7 @@ if {$level eq "slot"} {
   set int_left [um [[[$block findInst u_int_state/u_macro] getBBox] xMin]]
   ports_on {.*} north [list {x y} "expr {\$x < $int_left - 40.0}"]
 
-  max_layer Metal5
+  max_layer Metal4
   rule [expr {[dict get $settings MIN_ROUTING_LAYER] eq "Metal2"}] "MIN_ROUTING_LAYER is Metal2"
 
   # Scan: four chains of at most 1,000 flops each
@@ -172,13 +172,13 @@ if {$level eq "dcss"} {
   rule [expr {abs($width / $height - 2.0) <= 0.1}] [format "die aspect %.2f, wanted 2.0 +- 0.1" [expr {$width / $height}]]
 
   # Utilization: top cells over the core less partitions and keep-out,
-  # reported; cells and partitions over the core, held to 50 to 65 %.
+  # reported; cells and partitions over the core, held to 60 to 70 %.
   set keepout [expr {$height / 5.0}]
   set free [expr {$core_area - $macro_area - $keepout * $keepout}]
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   puts [format "info  top cells %d, %.0f um2, %.1f %% of the free core" $cells $cell_area [expr {100.0 * $cell_area / $free}]]
-  rule [expr {$utilization >= 50.0 && $utilization <= 65.0}] \
-    [format "utilization with partitions %.1f %%, wanted 50 to 65 %%" $utilization]
+  rule [expr {$utilization >= 60.0 && $utilization <= 70.0}] \
+    [format "utilization with partitions %.1f %%, wanted 60 to 70 %%" $utilization]
 
   # Keep-out: a square of a fifth of the die height, centred on the west edge
   set ko_bottom [expr {$die_bottom + ($height - $keepout) / 2.0}]

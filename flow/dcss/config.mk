@@ -12,12 +12,13 @@ export DESIGN_NICKNAME = dcss
 # --------------------------------------------------------------------------
 # Netlist, constraints and libraries
 # --------------------------------------------------------------------------
-# The four slots are the placed slot's abstract: its LEF and one timing
-# view a corner.
+# The four slots are the routed slot's views: its LEF, one timing view a
+# corner and its GDS.
 export SYNTH_NETLIST_FILES = $(REPO)/build/dcss/synth/dcss.v
 export SDC_FILE           ?= $(REPO)/$(DCSS_SDC)
 
 export ADDITIONAL_LEFS = $(SLOT)/slot.lef
+export ADDITIONAL_GDS  = $(SLOT)/6_final.gds
 export CORNERS        ?= slow fast
 export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SLOT)/slot_slow.lib
 export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SLOT)/slot_fast.lib
@@ -26,22 +27,23 @@ export DONT_USE_CELLS  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 # --------------------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------------------
-# Sizes from the slot's floorplan and the top's first synthesis:
-#   slot die                    1234.56 x 948.78 um
-#   two rows and a spine        2 x 948.78 + 49.14 = 1946.70 um, 515 rows
+# Sizes from the slot's floorplan and the top's synthesis:
+#   slot die                    1189.44 x 876.96 um
+#   two rows and a spine        2 x 876.96 + 49.14 = 1803.06 um, 477 rows
 #   core margin                 11.34 um (3 rows) and 10.08 um (21 sites)
-#   die height                  1969.38 um, so 2 : 1 gives 3938.88 um
-#   keep-out                    1969.38 / 5 = 393.88 um square
-#   west region                 801.60 um: keep-out, lane write sides above
+#   die height                  1825.74 um, so 2 : 1 gives 3651.36 um (7607 sites)
+#   keep-out                    1825.74 / 5 = 365.15 um square
+#   west region                 772.80 um: keep-out, lane write sides above
 #                               and below it, and the read sides, aligner
 #                               and crossbar east of it
-#   two columns and a channel   2 x 1234.56 + 49.92 = 2519.04 um
-#   east region                 598.08 um: AHB, register file and adder
-# The top's cells (7,900 with buffers, 182,000 um2) take 7 % of the core
-# left over, so they are placed at a density of 0.5 near their pins
-# rather than spread. Cells and partitions fill 64 % of the core.
-export DIE_AREA  = 0 0 3938.88 1969.38
-export CORE_AREA = 10.08 11.34 3928.80 1958.04
+#   two columns and a channel   2 x 1189.44 + 49.92 = 2428.80 um
+#   east region                 429.60 um: AHB, register file and adder
+# The top's cells (8,000 with buffers, 184,000 um2, about 220,000 um2 with
+# scan) take 10 % of the core left over, so they are placed at a density of
+# 0.5 near their pins rather than spread. Cells and partitions fill 67 % of
+# the core.
+export DIE_AREA  = 0 0 3651.36 1825.74
+export CORE_AREA = 10.08 11.34 3641.28 1814.40
 
 export MAKE_TRACKS         = $(REPO)/flow/scripts/tracks.tcl
 export FASTROUTE_TCL       = $(REPO)/flow/scripts/fastroute.tcl
@@ -49,6 +51,11 @@ export MACRO_PLACEMENT_TCL = $(REPO)/flow/scripts/dcss_floorplan.tcl
 export IO_CONSTRAINTS      = $(REPO)/flow/scripts/dcss_pins.tcl
 export PDN_TCL             = $(REPO)/flow/scripts/dcss_pdn.tcl
 export MACRO_PLACE_HALO    = 0 0
+
+# Scan flops go in before the power grid; the chains are stitched once the
+# first global placement gives the flops' places.
+export POST_FLOORPLAN_TCL            = $(REPO)/flow/scripts/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(REPO)/flow/scripts/dcss_scan.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
@@ -66,7 +73,23 @@ export GPL_TIMING_DRIVEN      = 1
 # --------------------------------------------------------------------------
 # Clock tree and routing
 # --------------------------------------------------------------------------
-export CTS_CLUSTER_SIZE     = 8
-export CTS_BUF_DISTANCE     = 100
-export HOLD_SLACK_MARGIN    = 0.1
+# The slots' views give their own tree's delay (min and max_clock_tree_path),
+# which the tree builder balances against the top's registers. Left to
+# spend skew on timing, it hung the slots on the clock port's own net, some
+# 1.2 ns early, so the skew is bounded here, which makes CTS_ARGS repeat the
+# cluster size and buffer distance. The flow's repair after the tree is
+# left to the hook, which first sets the port budgets from the built tree.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+                                -distance_between_buffers 100 -max_skew 0.4
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(REPO)/flow/scripts/post_cts.tcl
+# Sign-off's fast extraction reads hold up to 0.15 ns worse than the flow:
+# with a margin of 0.15 ns, a scan path kept 0.3 ps there.
+export HOLD_SLACK_MARGIN      = 0.2
+
 export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/scripts/global_route_reserve.tcl
+
+# Fill cells alone: decap cells break Metal1 spacing next to the rails.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -22,7 +22,7 @@ set core_right  [microns [$core xMax]]
 set core_top    [microns [$core yMax]]
 
 # Region widths
-set west_region    801.60
+set west_region    772.80
 set column_channel  49.92
 
 # Partitions
@@ -55,11 +55,18 @@ odb::dbBlockage_create $block [dbu [expr {$west_column + $slot_width}]] [dbu $co
 
 # PLL keep-out
 # No cells and no routing but the TopMetal2 grid: a placement blockage and
-# an obstruction on every lower layer, from the die edge.
+# an obstruction on every lower layer, from the die edge. The square is
+# widened to the next site and row, since edges off the grid would cut the
+# rails off the grid too.
 set keepout [expr {$die_height / 5.0}]
 set keepout_bottom [expr {$die_bottom + ($die_height - $keepout) / 2.0}]
-set keepout_box [list [dbu $die_left] [dbu $keepout_bottom] [dbu [expr {$die_left + $keepout}]] \
-  [dbu [expr {$keepout_bottom + $keepout}]]]
+set keepout_top    [expr {$keepout_bottom + $keepout}]
+set row  3.78
+set site 0.48
+set keepout_right  [expr {$die_left + ceil($keepout / $site) * $site}]
+set keepout_bottom [expr {$core_bottom + floor(($keepout_bottom - $core_bottom) / $row) * $row}]
+set keepout_top    [expr {$core_bottom + ceil(($keepout_top - $core_bottom) / $row) * $row}]
+set keepout_box [list [dbu $die_left] [dbu $keepout_bottom] [dbu $keepout_right] [dbu $keepout_top]]
 odb::dbBlockage_create $block {*}$keepout_box
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout_box

@@ -4,8 +4,10 @@
 # Lanes 0 and 1 enter on the west edge above the PLL keep-out, lanes 2 and 3
 # below it. The DAC ports leave on the east edge beside the spine's end, the
 # AHB ports on the north edge over the register file, and core_clk on the
-# south edge below the channel between the slot columns, with the test
-# ports west of it.
+# south edge below the channel between the slot columns. The test ports
+# share the south edge east of the keep-out, so that each slot's scan
+# ports lie below it: a slot's chains pass straight to the top's ports,
+# with half a cycle for the wire.
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -31,7 +33,7 @@ set keepout_top    [expr {$keepout_bottom + $keepout}]
 set middle         [expr {($die_bottom + $die_top) / 2.0}]
 set core           [$block getCoreArea]
 set slot_width     [microns [[[$block findInst u_slot0] getMaster] getWidth]]
-set west_region    [expr {[microns [$core xMin]] + 801.60}]
+set west_region    [expr {[microns [$core xMin]] + 772.80}]
 set channel_left   [expr {$west_region + $slot_width}]
 set channel_right  [expr {$channel_left + 49.92}]
 set east_region    [expr {$channel_right + $slot_width}]
@@ -44,5 +46,5 @@ set_io_pin_constraint -region right:[expr {$middle - 150}]-[expr {$middle + 150}
 set_io_pin_constraint -region top:[expr {$east_region + 20}]-[expr {$die_right - 20}] -pin_names [ports {^h}]
 set_io_pin_constraint -region bottom:[expr {$channel_left + 10}]-[expr {$channel_right - 10}] \
   -pin_names [ports {^core_clk$}]
-set_io_pin_constraint -region bottom:[expr {$keepout + 20}]-[expr {$west_region - 20}] \
+set_io_pin_constraint -region bottom:[expr {$keepout + 20}]-[expr {$die_right - 20}] \
   -pin_names [ports {^(core_rst_n|test_mode|scan_en|scan_in|scan_out)}]

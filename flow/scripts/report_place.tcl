@@ -22,4 +22,8 @@ report_checks -corner slow -path_delay max -group_path_count 10 -format end >> $
 report_checks -corner slow -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $report
 report_design_area >> $report
 
+source [file join [file dirname [info script]] report_common.tcl]
+set summary_file $::env(WORK_HOME)/3_place_summary.txt
+report_summary "placement (placement parasitics, ideal clocks)" 0
+
 write_def $::env(RESULTS_DIR)/3_place.def

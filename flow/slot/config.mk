@@ -28,6 +28,9 @@ export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
 export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                          $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib \
                          $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM_2P)_typ_1p20V_25C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM_1P)_typ_1p20V_25C.lib
 
 # The RTL instantiates sg13g2_slgcp_1 as its clock gate, so the platform's
 # list is given here without it.
@@ -36,17 +39,18 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 # --------------------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------------------
-# Sizes from the first synthesis of the RTL (CIC order 5):
-#   standard cells         358,000 um2 (26,900 cells with buffers and ties)
-#   SRAMs                  2 x 702.83 x 136.97 + 416.64 x 118.78 = 242,000 um2
-#   core at 52 %           (358,000 + 242,000) / 0.52 = 1,154,000 um2
-#   1.3 : 1                height sqrt(1,154,000 / 1.3) = 942 um, width 1225 um
-# The core is snapped to 249 rows of 3.78 um (941.22) and 2552 sites of
-# 0.48 um (1224.96), which gives 52.0 %. The margin is one row and ten
-# sites, since the partition has no ring: the top feeds its TopMetal1
-# straps from above.
-export DIE_AREA  = 0 0 1234.56 948.78
-export CORE_AREA = 4.8 3.78 1229.76 945.0
+# Sizes from the synthesis at CIC order 3:
+#   standard cells         292,600 um2 (23,000 cells with buffers and ties)
+#   SRAMs                  2 x 702.83 x 136.97 + 416.64 x 118.78 = 242,022 um2
+#   core at 52 %           (292,600 + 242,022) / 0.52 = 1,028,100 um2
+#   south edge             702.83 (2P) + 416.64 (1P) + a 60 um channel, so the
+#                          core is 2458 sites of 0.48 um (1179.84) wide
+#   height                 1,028,100 / 1179.84 = 871 um, snapped to 230 rows
+#                          of 3.78 um (869.40), which gives 52.1 % and 1.36 : 1
+# The margin is one row and ten sites, since the partition has no ring: the
+# top feeds its TopMetal1 straps from above.
+export DIE_AREA  = 0 0 1189.44 876.96
+export CORE_AREA = 4.8 3.78 1184.64 873.18
 
 export MAKE_TRACKS         = $(REPO)/flow/scripts/tracks.tcl
 export FASTROUTE_TCL       = $(REPO)/flow/scripts/fastroute.tcl
@@ -55,8 +59,15 @@ export IO_CONSTRAINTS      = $(REPO)/flow/scripts/slot_pins.tcl
 export PDN_TCL             = $(REPO)/flow/scripts/slot_pdn.tcl
 export MACRO_PLACE_HALO    = 40 40
 
+# Scan flops go in before the power grid; the chains are stitched once the
+# first global placement gives the flops' places.
+export POST_FLOORPLAN_TCL            = $(REPO)/flow/scripts/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(REPO)/flow/scripts/slot_scan.tcl
+
+# Signals stay on Metal2 to Metal4, so that the top can route over the slot
+# on Metal5 and TopMetal1 between the slot's supply straps and via stacks.
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+export MAX_ROUTING_LAYER = Metal4
 export IO_PLACER_H       = Metal3
 export IO_PLACER_V       = Metal2 Metal4
 
@@ -71,8 +82,20 @@ export GPL_TIMING_DRIVEN       = 1
 # --------------------------------------------------------------------------
 # Clock tree and routing
 # --------------------------------------------------------------------------
-# Liberty's fanout limit of 8 binds the tree's leaves too.
-export CTS_CLUSTER_SIZE     = 8
-export CTS_BUF_DISTANCE     = 100
-export HOLD_SLACK_MARGIN    = 0.1
-export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/scripts/global_route_reserve.tcl
+# Liberty's fanout limit of 8 binds the tree's leaves too. The flow's repair
+# after the tree is left to the hook, which first sets the port budgets
+# from the built tree.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(REPO)/flow/scripts/post_cts.tcl
+# Sign-off's fast extraction reads hold some 0.04 ns worse than the flow:
+# with a margin of 0.1 ns, a path into an SRAM missed by 3 ps there.
+export HOLD_SLACK_MARGIN      = 0.2
+
+export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/scripts/slot_global_route.tcl
+
+# Fill cells alone: decap cells break Metal1 spacing next to the rails.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
