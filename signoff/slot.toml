@@ -1,0 +1,92 @@
+# ==========================================================================
+# slot.toml: sign-off configuration of the user slot partition
+# ==========================================================================
+include = "signoff/slot.limits.toml"
+design  = "designs/slot.json"
+
+# ==========================================================================
+# Build outputs
+# ==========================================================================
+[files]
+synth = "build/slot/synth/slot.v"
+def   = "build/slot/results/6_final.def"
+gds   = "build/slot/results/6_final.gds"
+
+# ==========================================================================
+# Modes
+# ==========================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/slot_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/slot_shift.sdc"]
+
+# ==========================================================================
+# Memories
+# ==========================================================================
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"   # u_dec_state, u_int_state
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"   # u_coef
+
+# ==========================================================================
+# Scan
+# ==========================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched during placement; the RTL only declares the ports"
+
+# ==========================================================================
+# Netlist
+# ==========================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slot has no test clock mux or reset bypass; the pin stays so that every level has the interface's ports"
+
+# ==========================================================================
+# Port budgets
+# ==========================================================================
+# The top's share of each core cycle, as the slot's SDC explains; the top
+# times the rest of every spine path against the slot's timing views.
+[[timing.port]]
+name      = ["in_i", "in_q", "in_frame"]
+modes     = ["func"]
+input_ns  = [0.0, 4.5]                  # select register and spine wire
+
+[[timing.port]]
+name      = ["rst_n", "cfg_*", "coef_req", "coef_write", "coef_addr", "coef_wdata"]
+modes     = ["func"]
+input_ns  = [0.0, 3.0]                  # register file; logic before the slot's registers
+
+[[timing.port]]
+name      = ["out_i", "out_q"]
+modes     = ["func"]
+output_ns = [0.0, 4.5]                  # spine wire into the spine register
+
+[[timing.port]]
+name      = ["coef_ack", "coef_rdata", "stat_running", "stat_clip"]
+modes     = ["func"]
+output_ns = [0.0, 3.75]                 # into the register file
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["func"]
+input_pct  = [0, 50]                    # scan ports
+output_pct = [0, 50]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 25]
+output_pct = [0, 25]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 10.0
