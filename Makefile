@@ -22,7 +22,7 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all slot dcss synth-slot place-slot cts-slot grt-slot route-slot final-slot \
+.PHONY: ci signoff own-checks all slot dcss synth-slot place-slot cts-slot grt-slot route-slot final-slot \
         synth-dcss place-dcss cts-dcss grt-dcss route-dcss clean
 all: slot dcss
 
@@ -153,9 +153,37 @@ dcss: route-dcss
 # Every level is rebuilt first, then judged from the bottom up.
 
 .PHONY: signoff
+# Whole sign-off of both levels, then the project's own checks of the
+# targets that the sign-off does not measure.
 signoff: slot dcss
-	signoff run signoff/slot.toml
-	signoff run signoff/dcss.toml
+	signoff run signoff/slot.toml -j $(THREADS)
+	signoff run signoff/dcss.toml -j $(THREADS)
+	$(MAKE) --no-print-directory own-checks
+
+own-checks: slot dcss
+	$(MAKE) --no-print-directory check-scan-slot check-scan-dcss scan-sim xprop flat-timing
+
+# ==========================================================================
+# Continuous integration
+# ==========================================================================
+# The README's test command. Function first (testbench and mutants at both
+# levels), then the slot through global placement with its placement
+# checks, the whole layout of both levels, the floorplan and scan checks,
+# equivalence of both final netlists, the early sign-off of both levels and
+# the project's own checks.
+CI_OUT := $(BUILD)/ci
+
+ci:
+	signoff lock
+	signoff run signoff/slot.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/slot
+	signoff run signoff/dcss.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/dcss
+	$(MAKE) --no-print-directory ci-place
+	$(MAKE) --no-print-directory dcss
+	$(MAKE) --no-print-directory check-slot check-dcss
+	$(MAKE) --no-print-directory equiv-slot equiv-dcss EQUIV_STAGE=6_final.odb
+	signoff run signoff/slot.toml --early $(BUILD)/slot/results/3_place.def -j $(THREADS) --out $(CI_OUT)/slot.early
+	signoff run signoff/dcss.toml --early $(BUILD)/dcss/results/3_place.def -j $(THREADS) --out $(CI_OUT)/dcss.early
+	$(MAKE) --no-print-directory own-checks
 
 # ==========================================================================
 # Stage work
