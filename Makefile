@@ -175,8 +175,8 @@ CI_OUT := $(BUILD)/ci
 
 ci:
 	signoff lock
-	signoff run signoff/slot.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/slot
-	signoff run signoff/dcss.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/dcss
+	signoff run signoff/slot.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot
+	signoff run signoff/dcss.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss
 	$(MAKE) --no-print-directory ci-place
 	$(MAKE) --no-print-directory dcss
 	$(MAKE) --no-print-directory check-slot check-dcss

@@ -92,3 +92,85 @@ Command                                        Result
                                                must fail
 ``python3 model/response.py``                  channel response at R = 2 and R = 16 (review R11)
 =============================================  ===========================================================
+
+4 Testbench runs
+================
+
+The testbench has the twelve runs below, which sign-off runs in Verilator
+and which also run in the four-state simulator. Every run checks that the
+DAC output is zero and not valid while no slot runs, the exact rise of
+``dac_valid``, the latency bound and the fixed latency, and that ``SLIP``,
+``UNFIT`` and ``CLIP`` are clear at the end of each section.
+
+=================  =========  ==================================================================
+Run                Case       Checks
+=================  =========  ==================================================================
+``r2``             r2         sections 0 to 4 bit-exact; latency at most 8 cycles for the latest
+``r5``             r5         lane and 8 plus its skew for the others
+``r16``            r16
+``workload``       mixed      all four slots for 3072 lines; ``FIGURE output_rate``; activity
+                              for power between ``workload_start_ns`` and ``workload_end_ns``
+``phases``         mixed      lane edges 10 ps before and after core edges at the wander
+                              extremes, 6 words of skew
+``wander``         r5         two alignments during 2 words of wander either way
+``lane_reset``     r2         four lane resets at different pointers, one a single lane cycle
+                              long; the other lanes stay bit-exact; same latency on rejoining
+``core_reset``     r16        core reset in traffic and during transfers, ERROR in the first
+                              ``hclk`` cycle after release, reset values, bit-exact afterwards
+``hreset``         r5         16 fabric resets inside writes; old or new value, never a mix; a
+                              transfer in the first cycle after release is served
+``running_slot``   r16        ``SLOT_RATE`` and coefficient accesses to a running slot refused;
+                              register map, W1C flags, coefficient read-back, ``CLIP``
+``rate_change``    r16, r2    R changed on a disabled slot in traffic, bit-exact at the new R
+``late_lane``      mixed      a lane 6 words behind the others is marked ``UNFIT``; the
+                              realign command brings all four up, bit-exact
+=================  =========  ==================================================================
+
+5 Own checks
+============
+
+The checks below cover the targets that sign-off does not measure. Each
+was seen to fail once on a spoiled input, by the target in the last column.
+
+==============================  ============================  ====================================  ======================
+Check                           Command                       Holds                                 Fails on
+==============================  ============================  ====================================  ======================
+floorplan and scan settings     ``make check-slot``,          utilization, aspect, keep-out, pin    ``make check-fail``
+                                ``make check-dcss``           sides, macro orientation and pin
+                                                              edges, routing layers, chain sizes
+placed design                   ``make ci-place``             unconstrained endpoints, unmatched    ``make
+                                                              constraints, illegal macros, open     check-placed-fail``
+                                                              supplies
+scan chains                     ``make check-scan-slot``,     every chain traced in the final
+                                ``make scan-sim``             database, and shifted through in the  ``make scan-sim-fail``
+                                                              final netlist
+four-state start-up             ``make xprop``                no unknown control or DAC output      ``make xprop-fail``
+                                                              after reset, RTL and netlists
+equivalence                     ``make equiv-slot``,          final netlists against the RTL, scan  ``make equiv-fail``
+                                ``make equiv-dcss``           held off
+flat timing                     ``make flat-timing``          Gray pointer delay and spread, clock  a missing input or
+                                                              insertion and skew over both levels,  section fails
+                                                              at both corners
+==============================  ============================  ====================================  ======================
+
+6 Mutant survivors
+==================
+
+Sign-off's mutant check passes at both levels. The survivors of the
+latest draw are listed below; each needs a sharper test.
+
+=====================================================  ============================================================
+Survivor                                               Why no run catches it
+=====================================================  ============================================================
+CIC interpolator Q-channel clip detector stuck off     the clipping run clips several stages at once, so one
+(``round_saturate``, ``&top_bits`` stuck at 1)         stage's flag is not seen alone
+interpolating filter clip flag stuck off               as above
+slot coefficient port: ``!enabled`` stuck at 1, and    the top never requests a coefficient access while the slot
+``coef_access`` stuck at 1 in the read enable          runs, so the slot's own guard cannot be reached from the
+                                                       ports
+lane 3 write-side reset synchronizer's second stage    the released lane re-tracks its fill either way
+without reset
+bridge ``complete`` inverted in the error response     the response register is loaded again before it is read
+register's load
+aligner ``S_OFF`` case stuck off for the read pointer  the pointer is placed afresh on leaving the off state
+=====================================================  ============================================================

@@ -24,6 +24,15 @@ name = "shift"
 sdc  = ["constraints/dcss_shift.sdc"]
 
 # ==========================================================================
+# Decks
+# ==========================================================================
+# The kit's extra rules run on one core and take over an hour on the
+# 6.7 mm2 top, so the top runs the main rules only, as a release of over
+# 10,000 cells does. Each slot's GDS passes the extra rules in its own run.
+[decks]
+extra_rules = false
+
+# ==========================================================================
 # Hardened slot and memories
 # ==========================================================================
 [[macro]]
