@@ -28,14 +28,14 @@ Id     Failing case                                  Severity  Fix              
 R1     A word written at a lane edge shows in the    serious   Buffers are read on a fixed schedule. The       ``+test=r2``, ``+test=phases``,
        synchronized pointer only 15 to 28.5 ns               synchronized pointer only places the read       ``+test=wander`` (no slip, latency at most 8
        later, so a read at a set point of 4 words            offset and checks the fill. The buffer read     cycles at several lane phases, 6 words of skew
-       found the buffer empty and slipped; a set             and the crossbar select share one register.     and 2 of wander); the top's flat timing of the
-       point that covers the synchronizer needs 9            The set point is derived in the plan,           Gray and entry crossings at both corners
-       to 10 cycles                                          section 5                                       (issue of the first full pass)
-R2     A DAC register at 4.3 ns insertion plus       serious   None to the design. Port budgets count from     ``signoff run --early`` of ``dcss`` now, the
-       0.45 ns clock-to-output misses the 3.9 ns             the mean clock arrival at the port registers,   whole sign-off run of ``dcss`` later
+       found the buffer empty and slipped; a set             and the crossbar select share one register.     and 2 of wander); ``make flat-timing`` for the
+       point that covers the synchronizer needs 9            The set point is derived in the plan,           Gray pointers at both corners; sign-off slack
+       to 10 cycles                                          section 5                                       for the entry crossings (6.0 ns bound)
+R2     A DAC register at 4.3 ns insertion plus       serious   None to the design. Port budgets count from     ``signoff run --early`` of ``dcss`` in CI and
+       0.45 ns clock-to-output misses the 3.9 ns             the mean clock arrival at the port registers,   the whole sign-off run of ``dcss`` (run 07)
        left by a 3.4 ns output delay                         and the chip balances the DAC's clock to the
                                                              block's insertion delay (doc/integration.rst)
-R3     The SRAMs could not be placed as described:   serious   ``u_dec_state`` and ``u_coef`` on the far       ``scripts/check_floorplan.py`` in CI (macro
+R3     The SRAMs could not be placed as described:   serious   ``u_dec_state`` and ``u_coef`` on the far       ``make check-slot`` in CI (macro
        the far edge cannot hold two 2P macros and            edge in MX, ``u_int_state`` on the spine edge   orientation and pin edge), global routing of
        a 1P macro                                            in R0, pin edges facing the logic               ``slot`` without overflow
 R4     A fabric reset after an odd number of         serious   Four-phase handshake, each reset forcing its    ``+test=hreset``, ``+test=core_reset``

@@ -461,3 +461,7 @@ off first, tested where it stands by the top's testbench (``dut.u_slot0``),
 then ``dcss`` with the four partitions as hardened macros. Flat timing of
 the whole block gives the Gray-bus delay and spread at both corners and the
 core clock's insertion and skew.
+
+The RTL is frozen at commit 969ce74, the RTL of the first whole sign-off
+runs. A later change of the RTL needs a reason from a sign-off report, a
+review finding or a failing test, and is recorded in runs/.

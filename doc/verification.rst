@@ -156,15 +156,16 @@ flat timing                     ``make flat-timing``          Gray pointer delay
 6 Mutant survivors
 ==================
 
-Sign-off's mutant check passes at both levels. The survivors of the
-latest draw are listed below; each needs a sharper test.
+Sign-off's mutant check passes at both levels. Two survivors of the first
+draws, the CIC interpolator's Q-channel clip detector (``round_saturate``,
+``&top_bits`` stuck at 1) and the interpolating filter's clip flag stuck
+off, are now caught by ``running_slot``, which makes each of these stages
+clip alone; each mutant was seen to fail that run. The survivors still
+open are listed below; each needs a sharper test.
 
 =====================================================  ============================================================
 Survivor                                               Why no run catches it
 =====================================================  ============================================================
-CIC interpolator Q-channel clip detector stuck off     the clipping run clips several stages at once, so one
-(``round_saturate``, ``&top_bits`` stuck at 1)         stage's flag is not seen alone
-interpolating filter clip flag stuck off               as above
 slot coefficient port: ``!enabled`` stuck at 1, and    the top never requests a coefficient access while the slot
 ``coef_access`` stuck at 1 in the read enable          runs, so the slot's own guard cannot be reached from the
                                                        ports
