@@ -38,10 +38,26 @@ coverage, lines / branches      100% / 100%         >= 90%
 mutants, all / control          93.3% / 90.0%       26 of 30, 14 of 20
 ==============================  ==================  ==================
 
-The report's last line was::
+The last lines of the two reports were::
 
+    OPEN  record       0 of 1 items passed, 0 s
     SIGNOFF OPEN slot (not signed off): 28 passed; open: record; not
     applicable: frozen, rebuilt, levels, goals, faults
+
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS slot: 28 passed; not applicable: frozen, rebuilt, levels,
+    goals, faults, record
+
+Lines of the second report, as printed::
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
 
 3 Notes
 =======

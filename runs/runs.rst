@@ -27,4 +27,5 @@ Run    Level and commit            Stage        WNS       TNS        Hold      O
 04     dcss, 38ad434               global rte   +0.755    0          +0.200    0         --     6.67         04_full_layout.rst
 04     dcss, 38ad434               routed       +0.771    0          +0.142    0         0      6.67         04_full_layout.rst
 05     slot, earlier build         sign-off     +0.75     0          -0.003    0         --     1.03         05_slot_signoff.rst
+06     slot, 38ad434               sign-off     +0.752    0          +0.058    0         0      1.03         06_slot_signoff.rst
 =====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  ============================
