@@ -2,30 +2,30 @@
 .. runs.rst: table of layout and sign-off runs
 .. ==========================================================================
 
-==============
+================
 Rocroi-DCSS runs
-==============
+================
 
 The table lists every run that decided something, with the stage it
 reached. Slack is in ns at the slow corner (hold at the fast corner), with
-5% derates and 0.2 ns of setup uncertainty; area is the core area with
-macros and, at the top, the partitions. Each run has a record of its own
+5% derates and 0.2 ns of setup uncertainty; the area is the die's. Each run has a record of its own
 where the table names one.
 
 =====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  ============================
-Run    Level and commit            Stage        WNS       TNS        Hold      Overflow  DRC    Area (mm2)   Record
+Run    Level and commit            Stage        WNS       TNS        Hold      Overflow  DRC    Die (mm2)    Record
 =====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  ============================
 01     slot, 5defc05               synthesis    --        --         --        --        --     --           01_trial_synthesis.rst
 02     dcss, e06e379               placement    -6.06     --         --        --        --     7.76         02_spine_repair.rst
 02     dcss, e06e379               placement    +0.03     0          --        --        --     7.76         02_spine_repair.rst
-03     dcss, 38ad434 (first try)   global rte   --        --         --        928%      --     6.67         03_top_routing.rst
-04     slot, 38ad434               placement    +0.738    0          +0.056    --        --     1.03         04_full_layout.rst
-04     slot, 38ad434               global rte   +0.665    0          +0.199    0         --     1.03         04_full_layout.rst
-04     slot, 38ad434               routed       +0.783    0          +0.100    0         0      1.03         04_full_layout.rst
+03     dcss, before 38ad434        global rte   --        --         --        928%      --     6.67         03_top_routing.rst
+04     slot, 38ad434               placement    +0.738    0          +0.056    --        --     1.04         04_full_layout.rst
+04     slot, 38ad434               global rte   +0.665    0          +0.199    0         --     1.04         04_full_layout.rst
+04     slot, 38ad434               routed       +0.783    0          +0.100    0         0      1.04         04_full_layout.rst
 04     dcss, 38ad434               placement    -3.718    -197.7     +0.131    --        --     6.67         04_full_layout.rst
 04     dcss, 38ad434               clock tree   -1.653    -8.2       +0.200    --        --     6.67         04_full_layout.rst
 04     dcss, 38ad434               global rte   +0.755    0          +0.200    0         --     6.67         04_full_layout.rst
 04     dcss, 38ad434               routed       +0.771    0          +0.142    0         0      6.67         04_full_layout.rst
-05     slot, earlier build         sign-off     +0.75     0          -0.003    0         --     1.03         05_slot_signoff.rst
-06     slot, 38ad434               sign-off     +0.752    0          +0.058    0         0      1.03         06_slot_signoff.rst
+05     slot, earlier build         sign-off     +0.75     0          -0.003    0         --     1.04         05_slot_signoff.rst
+06     slot, 38ad434               sign-off     +0.752    0          +0.058    0         0      1.04         06_slot_signoff.rst
+07     dcss, 38ad434               sign-off     +0.640    0          +0.017    0         0      6.67         07_dcss_signoff.rst
 =====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  ============================

@@ -1,4 +1,22 @@
 name,figure,value
+dcss,bench_cycles,10437
+dcss,bench_lane_latency_cycles,2.263
+dcss,bench_output_rate,1
+dcss,bench_workload_end_ns,77687
+dcss,bench_workload_start_ns,39093
+dcss,cell_area_um2,291981
+dcss,core_area_um2,6.54727e+06
+dcss,die_area_um2,6.66643e+06
+dcss,excepted_endpoints,1818
+dcss,exceptions,18
+dcss,hold_slack_ns,0.016789
+dcss,max_delays_ns,6
+dcss,period_ns,7.5
+dcss,power_mw,103.948
+dcss,setup_slack_ns,0.639912
+dcss,synth_cells,8043
+dcss,timed_endpoints,14165
+dcss,wire_length_um,2.89871e+06
 slot,bench_cycles,10437
 slot,bench_lane_latency_cycles,2.263
 slot,bench_output_rate,1
