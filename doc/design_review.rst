@@ -26,40 +26,40 @@ The findings of the first review are listed below.
 Id     Failing case                                  Severity  Fix                                             Covered by
 =====  ============================================  ========  ==============================================  ================================================
 R1     A word written at a lane edge shows in the    serious   Buffers are read on a fixed schedule. The       ``+test=r2``, ``+test=phases``,
-       synchronized pointer only 15 to 28.5 ns               synchronized pointer only places the read       ``+test=wander`` (no slip, latency at most 8
-       later, so a read at a set point of 4 words            offset and checks the fill. The buffer read     cycles at several lane phases, 6 words of skew
-       found the buffer empty and slipped; a set             and the crossbar select share one register.     and 2 of wander); ``make flat-timing`` for the
-       point that covers the synchronizer needs 9            The set point is derived in the plan,           Gray pointers at both corners; sign-off slack
-       to 10 cycles                                          section 5                                       for the entry crossings (6.0 ns bound)
+       synchronized pointer only 15 to 28.5 ns                 synchronized pointer only places the read       ``+test=wander`` (no slip, latency at most 8
+       later, so a read at a set point of 4 words              offset and checks the fill. The buffer read     cycles at several lane phases, 6 words of skew
+       found the buffer empty and slipped; a set               and the crossbar select share one register.     and 2 of wander); ``make flat-timing`` for the
+       point that covers the synchronizer needs 9              The set point is derived in the plan,           Gray pointers at both corners; sign-off slack
+       to 10 cycles                                            section 5                                       for the entry crossings (6.0 ns bound)
 R2     A DAC register at 4.3 ns insertion plus       serious   None to the design. Port budgets count from     ``signoff run --early`` of ``dcss`` in CI and
-       0.45 ns clock-to-output misses the 3.9 ns             the mean clock arrival at the port registers,   the whole sign-off run of ``dcss`` (run 07)
-       left by a 3.4 ns output delay                         and the chip balances the DAC's clock to the
-                                                             block's insertion delay (doc/integration.rst)
+       0.45 ns clock-to-output misses the 3.9 ns               the mean clock arrival at the port registers,   the whole sign-off run of ``dcss`` (run 07)
+       left by a 3.4 ns output delay                           and the chip balances the DAC's clock to the
+                                                               block's insertion delay (integration notes, 2)
 R3     The SRAMs could not be placed as described:   serious   ``u_dec_state`` and ``u_coef`` on the far       ``make check-slot`` in CI (macro
-       the far edge cannot hold two 2P macros and            edge in MX, ``u_int_state`` on the spine edge   orientation and pin edge), global routing of
-       a 1P macro                                            in R0, pin edges facing the logic               ``slot`` without overflow
+       the far edge cannot hold two 2P macros and              edge in MX, ``u_int_state`` on the spine edge   orientation and pin edge), global routing of
+       a 1P macro                                              in R0, pin edges facing the logic               ``slot`` without overflow
 R4     A fabric reset after an odd number of         serious   Four-phase handshake, each reset forcing its    ``+test=hreset``, ``+test=core_reset``
-       transfers left the toggles unequal and the            own level low; the synchronized core reset
-       core ran a phantom access                             state makes the subordinate answer ERROR; the
-                                                             core accepts a request only after it has seen
-                                                             the level low since its reset
+       transfers left the toggles unequal and the              own level low; the synchronized core reset
+       core ran a phantom access                               state makes the subordinate answer ERROR; the
+                                                               core accepts a request only after it has seen
+                                                               the level low since its reset
 R5     A release synchronizer on ``hresetn``         serious   ``hresetn`` drives the subordinate directly     ``+test=hreset`` (access in the first
-       dropped the first transfer after reset                and is timed as a synchronous input             ``hclk`` cycle after ``hresetn`` rises)
+       dropped the first transfer after reset                  and is timed as a synchronous input             ``hclk`` cycle after ``hresetn`` rises)
 R6     A lane reset was seen by the core only        serious   The lane reset also clears the lane's           ``+test=lane_reset`` (several pointer values,
-       through its pointer, which passed stale               core-side read state through a reset            one reset one lane cycle long)
-       words or lost words without a flag                    synchronizer; the lane reads zero and
-                                                             rejoins at the same latency
+       through its pointer, which passed stale                 core-side read state through a reset            one reset one lane cycle long)
+       words or lost words without a flag                      synchronizer; the lane reads zero and
+                                                               rejoins at the same latency
 R7     Pruning in the CIC interpolator summed its    serious   The interpolator runs at full width and         ``model/cic_drift.py`` (R = 16, N = 6,
-       truncation error without bound; its gain              rounds only at its output; its gain is          full-scale and DC), bit-exact runs
-       was also taken as R^N                                 R^(N-1)                                         ``+test=r2``, ``+test=r5``, ``+test=r16``
+       truncation error without bound; its gain                rounds only at its output; its gain is          full-scale and DC), bit-exact runs
+       was also taken as R^N                                   R^(N-1)                                         ``+test=r2``, ``+test=r5``, ``+test=r16``
 R8     Integrators reach 40 bits at N = 6            minor     Widths corrected in the plan                    Trial synthesis and placed timing of ``slot``
-                                                                                                             (runs/)
+                                                                                                               (runs/)
 R9     A write of R while a slot runs changes its    minor     Writes of R are refused with ERROR while the    ``+test=running_slot``
-       gain and tap count                                    slot is enabled
+       gain and tap count                                      slot is enabled
 R10    The up mixer must take a 16-bit input         minor     16-bit by 14-bit up mixer                       ``+test=r2``, ``+test=r5``, ``+test=r16``
 R11    One coefficient word a cycle gives each       minor     None, because the memory organisation is        ``model/response.py`` (R = 2 and R = 16)
-       filter only 2R taps, 13.5 dB of rejection             required; the plan states the tap counts and
-       at R = 2                                              the response
+       filter only 2R taps, 13.5 dB of rejection               required; the plan states the tap counts and
+       at R = 2                                                the response
 =====  ============================================  ========  ==============================================  ================================================
 
 3 Second review
@@ -72,20 +72,20 @@ the plan and was fixed in the specification before the RTL was written.
 Id     Failing case                                  Severity  Fix                                             Covered by
 =====  ============================================  ========  ==============================================  ================================================
 C1     Pruning sized for R = 16 with an output       serious   The decimator's input is shifted left by        ``model/cic_precision.py`` (pruned output
-       shift that follows R left 4 significant               G(R) = 4N - b(R), so every R fills the          within one LSB of the exact CIC at every R);
-       bits at R = 2                                         registers, and the output is the fixed top      bit-exact runs at R = 2, 5, 16
-                                                             16 bits (plan 4.4)
+       shift that follows R left 4 significant                 G(R) = 4N - b(R), so every R fills the          within one LSB of the exact CIC at every R);
+       bits at R = 2                                           registers, and the output is the fixed top      bit-exact runs at R = 2, 5, 16
+                                                               16 bits (plan 4.4)
 C2     The read offset was placed from one pointer   serious   Each lane tracks its fill over a window that    ``+test=wander`` (alignment started at the
-       sample at an unknown point of the wander,             covers the wander and reads from its latest     lane's earliest phase)
-       so the residence spanned 8 words                      arrival (plan 5.3)
+       sample at an unknown point of the wander,               covers the wander and reads from its latest     lane's earliest phase)
+       so the residence spanned 8 words                        arrival (plan 5.3)
 C3     A lane that comes up later than the others    serious   Only enabled lanes align; a lane that cannot    ``+test=late_lane``
-       cannot join the running frame timing, or              join within 7 words is marked ``UNFIT``; a
-       one missing lane blocks all users                     realign command aligns all enabled lanes
-C4     Changing R on a frozen, disabled slot left    serious   Disabling a slot clears all its state; unwritten ``+test=rate_change``
-       the CIC interpolator ramping                          delay-line words count as zero
+       cannot join the running frame timing, or                join within 7 words is marked ``UNFIT``; a
+       one missing lane blocks all users                       realign command aligns all enabled lanes
+C4     Changing R on a frozen, disabled slot left    serious   Disabling a slot clears all its state;          ``+test=rate_change``
+       the CIC interpolator ramping                            unwritten delay-line words count as zero
 C5     One invalid lane word shifted that lane by    serious   A word is written on every lane clock, zero     Invalid words in every case's lane streams;
-       one sample without a flag                             when not valid; markers are checked against     ``SLIP`` checked clear in every run
-                                                             the common frame position
+       one sample without a flag                               when not valid; markers are checked against     ``SLIP`` checked clear in every run
+                                                               the common frame position
 C6     A fabric reset during a write cleared the     serious   Held address, data and response registers       ``+test=hreset``
-       held bus after the request had crossed                have no reset; only the levels are reset
+       held bus after the request had crossed                  have no reset; only the levels are reset
 =====  ============================================  ========  ==============================================  ================================================

@@ -16,7 +16,7 @@ partition (module ``slot``, instances ``u_slot0`` to ``u_slot3``) each pick
 one aligned lane, tune and filter one user channel and move it to its output
 frequency. This document gives every port and register of both levels and
 the outcome wherever two requests can meet. The arithmetic of the slot and
-the alignment rules are given in the plan (doc/plan.rst, sections 4 and 5).
+the alignment rules are given in the specification, sections 4 and 5.
 
 2 Clocks and resets
 ===================
@@ -24,18 +24,18 @@ the alignment rules are given in the plan (doc/plan.rst, sections 4 and 5).
 The block has six clocks and six active-low resets, one for each clock
 domain. Each reset is asserted asynchronously. The table below lists them.
 
-=================  ========  =======  ===================================================
-Port               Period    Edge     Notes
-=================  ========  =======  ===================================================
-``core_clk``       7.5 ns    south    main clock, also the slot's clock port
-``lane0_clk`` ..   7.5 ns    west     one recovered clock per lane, asynchronous to all
-``lane3_clk``                         others
-``hclk``           20 ns     north    AHB-Lite clock, asynchronous to all others
-``core_rst_n``     --        south    released through a two-stage synchronizer
-``lane0_rst_n`` .. --        west     released through a two-stage synchronizer on its
-``lane3_rst_n``                       lane clock and another on ``core_clk``
-``hresetn``        --        north    released synchronously to ``hclk`` by the fabric
-=================  ========  =======  ===================================================
+==================  ========  =======  ===================================================
+Port                Period    Edge     Notes
+==================  ========  =======  ===================================================
+``core_clk``        7.5 ns    south    main clock, also the slot's clock port
+``lane0_clk`` to    7.5 ns    west     one recovered clock per lane, asynchronous to all
+``lane3_clk``                          others
+``hclk``            20 ns     north    AHB-Lite clock, asynchronous to all others
+``core_rst_n``      --        south    released through a two-stage synchronizer
+``lane0_rst_n`` to  --        west     released through a two-stage synchronizer on its
+``lane3_rst_n``                        lane clock and another on ``core_clk``
+``hresetn``         --        north    released synchronously to ``hclk`` by the fabric
+==================  ========  =======  ===================================================
 
 In scan shift mode (``test_mode`` = 1) every clock tree is driven from
 ``core_clk`` and every reset synchronizer passes its reset port through.

@@ -21,7 +21,7 @@ outputs are summed into one stacked output for the DAC.
 The block is one top level (``dcss``) holding four instances of one hardened
 partition (``slot``). Every slot takes one complex sample per core cycle and
 returns one per core cycle, for channels 3 to 27 MHz wide. Ports and
-registers are given in the interface document (doc/interface.rst).
+registers are given in the Rocroi-DCSS interface document.
 
 2 Clocks and modes
 ==================
@@ -449,14 +449,14 @@ multiplexers are wrapper modules.
 The CIC order N per rail sets the slot's size most. The first synthesis
 gave 22,307, 24,225, 26,308 and 28,893 logic cells per slot at N = 3 to 6,
 against the plan's 18,000, so N = 3 was set, which comes nearest both the
-per-slot and the total target (runs/01_trial_synthesis.rst). Throughput
+per-slot and the total target (run 01). Throughput
 does not depend on N; the alias rejection at the channel edge does.
 
 11 Verification and sign-off
 ============================
 
 The reference model and the testbench are described in the verification
-plan (doc/verification.rst). Sign-off runs at two levels. ``slot`` is signed
+plan. Sign-off runs at two levels. ``slot`` is signed
 off first, tested where it stands by the top's testbench (``dut.u_slot0``),
 then ``dcss`` with the four partitions as hardened macros. Flat timing of
 the whole block gives the Gray-bus delay and spread at both corners and the

@@ -11,7 +11,7 @@ Rocroi-DCSS verification plan
 
 The reference model (``model/dcss_model.py``) computes the stacked DAC output
 bit for bit from the lane streams and the register settings, following the
-specification (doc/plan.rst, sections 4 and 5, and doc/interface.rst,
+specification (sections 4 and 5, and the interface document,
 section 5). Its case generator (``model/gen_cases.py``) writes the cases
 under ``tests/cases/``. The self-checking testbench (``tb/dcss_tb.sv``)
 drives the ports of ``dcss`` only, reads a case, and compares the DAC output
