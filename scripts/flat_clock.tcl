@@ -3,8 +3,9 @@
 # ==========================================================================
 # Run in the layout tool with FLAT_SLOT_NETLIST, FLAT_SLOT_SPEF,
 # FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_SDC, FLAT_SLOW_LIBS, FLAT_FAST_LIBS
-# and FLAT_REPORT in the environment. Both routed netlists are linked into
-# one design, each slot gets the slot's parasitics, and every register's
+# and FLAT_REPORT in the environment; the SPEF names lack the corner's
+# suffix (_slow.spef, _fast.spef). Both routed netlists are linked into one
+# design, each slot gets the slot's parasitics, and every register's
 # clock arrival (midway between early and late, in ns, as the port budgets
 # take it) is summed up by clock and by level. The worst paths follow in the
 # log.
@@ -16,9 +17,11 @@ read_verilog $::env(FLAT_SLOT_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design dcss
 
-read_spef $::env(FLAT_TOP_SPEF)
-foreach slot {u_slot0 u_slot1 u_slot2 u_slot3} {
-  read_spef -path $slot $::env(FLAT_SLOT_SPEF)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLAT_TOP_SPEF)_$corner.spef
+  foreach slot {u_slot0 u_slot1 u_slot2 u_slot3} {
+    read_spef -corner $corner -path $slot $::env(FLAT_SLOT_SPEF)_$corner.spef
+  }
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)

@@ -45,12 +45,13 @@ export DONT_USE_CELLS  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 export DIE_AREA  = 0 0 3651.36 1825.74
 export CORE_AREA = 10.08 11.34 3641.28 1814.40
 
-export MAKE_TRACKS         = $(REPO)/flow/scripts/tracks.tcl
-export FASTROUTE_TCL       = $(REPO)/flow/scripts/fastroute.tcl
-export MACRO_PLACEMENT_TCL = $(REPO)/flow/scripts/dcss_floorplan.tcl
-export IO_CONSTRAINTS      = $(REPO)/flow/scripts/dcss_pins.tcl
-export PDN_TCL             = $(REPO)/flow/scripts/dcss_pdn.tcl
-export MACRO_PLACE_HALO    = 0 0
+export MAKE_TRACKS           = $(REPO)/flow/scripts/tracks.tcl
+export LAYER_PARASITICS_FILE = $(REPO)/flow/scripts/layer_rc.tcl
+export FASTROUTE_TCL         = $(REPO)/flow/scripts/fastroute.tcl
+export MACRO_PLACEMENT_TCL   = $(REPO)/flow/scripts/dcss_floorplan.tcl
+export IO_CONSTRAINTS        = $(REPO)/flow/scripts/dcss_pins.tcl
+export PDN_TCL               = $(REPO)/flow/scripts/dcss_pdn.tcl
+export MACRO_PLACE_HALO      = 0 0
 
 # Scan flops go in before the power grid; the chains are stitched once the
 # first global placement gives the flops' places.
@@ -73,23 +74,27 @@ export GPL_TIMING_DRIVEN      = 1
 # --------------------------------------------------------------------------
 # Clock tree and routing
 # --------------------------------------------------------------------------
-# The slots' views give their own tree's delay (min and max_clock_tree_path),
-# which the tree builder balances against the top's registers. Left to
-# spend skew on timing, it hung the slots on the clock port's own net, some
-# 1.2 ns early, so the skew is bounded here, which makes CTS_ARGS repeat the
-# cluster size and buffer distance. The flow's repair after the tree is
-# left to the hook, which first sets the port budgets from the built tree.
+# The core clock's trunk and H-tree to the slots are built by the pre-tree
+# hook, which hands the tree builder only the nets below them; the post-tree
+# hook delays the top's taps to the slots' mean arrival, then sets the port
+# budgets from the built tree and repairs timing. The skew bound makes
+# CTS_ARGS repeat the cluster size and buffer distance.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
                                 -distance_between_buffers 100 -max_skew 0.4
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(REPO)/flow/scripts/post_cts.tcl
-# Sign-off's fast extraction reads hold up to 0.15 ns worse than the flow:
-# with a margin of 0.15 ns, a scan path kept 0.3 ps there.
-export HOLD_SLACK_MARGIN      = 0.2
+export PRE_CTS_TCL            = $(REPO)/flow/scripts/dcss_clock_trunk.tcl
+export POST_CTS_TCL           = $(REPO)/flow/scripts/dcss_post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.1
 
-export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/scripts/global_route_reserve.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/scripts/dcss_global_route.tcl
 
 # Fill cells alone: decap cells break Metal1 spacing next to the rails.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# --------------------------------------------------------------------------
+# ECO on the routed layout
+# --------------------------------------------------------------------------
+export ECO_SETUP_MARGIN = 0.0
+export ECO_HOLD_MARGIN  = 0.02

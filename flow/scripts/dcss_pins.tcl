@@ -4,7 +4,8 @@
 # Lanes 0 and 1 enter on the west edge above the PLL keep-out, lanes 2 and 3
 # below it. The DAC ports leave on the east edge beside the spine's end, the
 # AHB ports on the north edge over the register file, and core_clk on the
-# south edge below the channel between the slot columns. The test ports
+# south edge at the middle of the channel between the slot columns, where
+# the clock trunk starts. The test ports
 # share the south edge east of the keep-out, so that each slot's scan
 # ports lie below it: a slot's chains pass straight to the top's ports,
 # with half a cycle for the wire.
@@ -44,7 +45,7 @@ set_io_pin_constraint -region left:[expr {$die_bottom + 20}]-[expr {$keepout_bot
   -pin_names [ports {^lane[23]_}]
 set_io_pin_constraint -region right:[expr {$middle - 150}]-[expr {$middle + 150}] -pin_names [ports {^dac_}]
 set_io_pin_constraint -region top:[expr {$east_region + 20}]-[expr {$die_right - 20}] -pin_names [ports {^h}]
-set_io_pin_constraint -region bottom:[expr {$channel_left + 10}]-[expr {$channel_right - 10}] \
-  -pin_names [ports {^core_clk$}]
+place_pin -pin_name core_clk -layer Metal2 -force_to_die_boundary \
+  -location [list [expr {floor(($channel_left + $channel_right) / 2.0 / 0.48) * 0.48 + 0.24}] $die_bottom]
 set_io_pin_constraint -region bottom:[expr {$keepout + 20}]-[expr {$die_right - 20}] \
   -pin_names [ports {^(core_rst_n|test_mode|scan_en|scan_in|scan_out)}]

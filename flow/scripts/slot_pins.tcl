@@ -18,6 +18,18 @@ set int_width [expr {[$master getWidth] / double($dbu)}]
 set span_left  [expr {$die_left + 10.0}]
 set span_right [expr {$die_right - 10.0 - $int_width - 40.0 - 50.0}]
 
+# Clock pin
+# The core clock pin is fixed at the span's east end, where it lies
+# nearest the channel between the slot columns. All four slots share this
+# place (the north row is only mirrored in y), so their pins stand on the
+# corners of a rectangle round the spine, the target of the top's H-tree.
+set clock_x [expr {floor($span_right / 0.48) * 0.48 + 0.24}]
+set die_top [expr {[$die yMax] / double($dbu)}]
+place_pin -pin_name core_clk -layer Metal4 -location [list $clock_x $die_top] -force_to_die_boundary
+
+# Other ports
 set ports {}
-foreach port [get_ports *] { lappend ports [get_name $port] }
-set_io_pin_constraint -region top:${span_left}-${span_right} -pin_names [lsort -dictionary $ports]
+foreach port [get_ports *] {
+  if {[get_name $port] ne "core_clk"} { lappend ports [get_name $port] }
+}
+set_io_pin_constraint -region top:${span_left}-[expr {$clock_x - 5.0}] -pin_names [lsort -dictionary $ports]

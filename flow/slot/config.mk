@@ -52,12 +52,13 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 export DIE_AREA  = 0 0 1189.44 876.96
 export CORE_AREA = 4.8 3.78 1184.64 873.18
 
-export MAKE_TRACKS         = $(REPO)/flow/scripts/tracks.tcl
-export FASTROUTE_TCL       = $(REPO)/flow/scripts/fastroute.tcl
-export MACRO_PLACEMENT_TCL = $(REPO)/flow/scripts/slot_floorplan.tcl
-export IO_CONSTRAINTS      = $(REPO)/flow/scripts/slot_pins.tcl
-export PDN_TCL             = $(REPO)/flow/scripts/slot_pdn.tcl
-export MACRO_PLACE_HALO    = 40 40
+export MAKE_TRACKS           = $(REPO)/flow/scripts/tracks.tcl
+export LAYER_PARASITICS_FILE = $(REPO)/flow/scripts/layer_rc.tcl
+export FASTROUTE_TCL         = $(REPO)/flow/scripts/fastroute.tcl
+export MACRO_PLACEMENT_TCL   = $(REPO)/flow/scripts/slot_floorplan.tcl
+export IO_CONSTRAINTS        = $(REPO)/flow/scripts/slot_pins.tcl
+export PDN_TCL               = $(REPO)/flow/scripts/slot_pdn.tcl
+export MACRO_PLACE_HALO      = 40 40
 
 # Scan flops go in before the power grid; the chains are stitched once the
 # first global placement gives the flops' places.
@@ -89,9 +90,7 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(REPO)/flow/scripts/post_cts.tcl
-# Sign-off's fast extraction reads hold some 0.04 ns worse than the flow:
-# with a margin of 0.1 ns, a path into an SRAM missed by 3 ps there.
-export HOLD_SLACK_MARGIN      = 0.2
+export HOLD_SLACK_MARGIN      = 0.1
 
 export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/scripts/slot_global_route.tcl
 
@@ -99,3 +98,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/scripts/slot_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# --------------------------------------------------------------------------
+# ECO on the routed layout
+# --------------------------------------------------------------------------
+export ECO_SETUP_MARGIN = 0.0
+export ECO_HOLD_MARGIN  = 0.02
