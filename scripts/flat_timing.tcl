@@ -1,10 +1,7 @@
 # ==========================================================================
 # flat_timing.tcl: flat timing of the top with its four slots
 # ==========================================================================
-# One corner a session, with the settings in FLAT_* variables of the
-# environment. Before the layout is extracted, FLAT_STEP=estimate writes
-# each level's netlist and placement-estimated SPEF for the report step.
-# The report exits 1 on a missed limit and 2 where a figure is missing.
+# Exit 1 on a missed limit, 2 where a file, figure or section is missing.
 
 proc setting { name } {
   if { ![info exists ::env($name)] || [string trim $::env($name)] eq "" } {
@@ -15,40 +12,319 @@ proc setting { name } {
 }
 
 proc need_file { path } {
-  if { ![file exists $path] } {
+  if { ![file isfile $path] || [file size $path] == 0 } {
     puts "flat_timing: missing $path"
     exit 2
   }
   return $path
 }
 
-set corner [setting FLAT_CORNER]
-foreach library [setting FLAT_LIBS] {
-  read_liberty [need_file $library]
+proc give_up { text } {
+  puts "flat_timing: $text"
+  exit 2
 }
 
+proc entries { dictionary key } {
+  if { [dict exists $dictionary $key] } {
+    return [dict get $dictionary $key]
+  }
+  return {}
+}
+
+set level_names {top u_slot0 u_slot1 u_slot2 u_slot3}
+set lanes       {0 1 2 3}
+
+# Limits
+set wns_limit     0.0
+set tree_limits   {core_clk {5.1 0.8} lane0_clk {2.7 0.5} lane1_clk {2.7 0.5} lane2_clk {2.7 0.5} lane3_clk {2.7 0.5}}
+set gray_delay    6.0
+set gray_spread   1.5
+
 # ==========================================================================
-# Estimated parasitics of one level
+# Summary of the sessions
 # ==========================================================================
-if { [setting FLAT_STEP] eq "estimate" } {
-  read_db [need_file [setting FLAT_DB]]
-  source [need_file [setting FLAT_RC]]
-  estimate_parasitics -placement -spef_file [setting FLAT_SPEF_OUT]
-  write_verilog [setting FLAT_NETLIST_OUT]
-  exit 0
+# Run in tclsh after the sessions, each of which left its figures and its
+# exit status in a folder of its own.
+if { [setting FLAT_STEP] eq "summary" } {
+  set sessions [setting FLAT_SESSIONS]
+  set widths   {input 3 slack 7 clock 9 gray 6}
+  set rows     {}
+  set inputs   {}
+  set missed   {}
+  set unknown  {}
+
+  foreach session $sessions {
+    set folder [file join [setting FLAT_DIR] $session]
+    set status ""
+    if { [file isfile [file join $folder exit]] } {
+      set channel [open [file join $folder exit]]
+      set status [string trim [read $channel]]
+      close $channel
+    }
+    if { ![file isfile [file join $folder figures.tsv]] } {
+      lappend unknown "$session: no figures (session exit [expr { $status eq "" ? "unknown" : $status }])"
+      continue
+    }
+
+    set channel [open [file join $folder figures.tsv]]
+    set seen {}
+    foreach line [split [string trim [read $channel]] "\n"] {
+      set fields [split $line "\t"]
+      set section [lindex $fields 0]
+      if { ![dict exists $widths $section] || [llength $fields] != [dict get $widths $section] } {
+        lappend unknown "$session: unparsed line '$line'"
+        continue
+      }
+      dict lappend seen $section [lrange $fields 1 end]
+      if { $section eq "input" } {
+        lappend inputs [lrange $fields 1 end]
+        continue
+      }
+      dict lappend rows $section [concat [list $session] [lrange $fields 1 end]]
+      switch -- $section {
+        slack {
+          lassign $fields - check worst total verdict
+          set item "$check WNS $worst ns, TNS $total ns"
+        }
+        clock {
+          lassign $fields - clock level sinks low mean high skew verdict
+          set item "$clock insertion $high ns, skew $skew ns over $sinks sinks"
+        }
+        gray {
+          lassign $fields - lane clock delay spread verdict
+          set item "lane $lane Gray pointer delay $delay ns, spread $spread ns"
+        }
+      }
+      if { $verdict eq "MISSED" } {
+        lappend missed "$session: $item"
+      } elseif { $verdict ni {met -} } {
+        lappend unknown "$session: $item, figures missing"
+      }
+    }
+    close $channel
+
+    # Both checks, every clock of the mode, the core clock at every level
+    # and every lane
+    set checks [lmap row [entries $seen slack] { lindex $row 0 }]
+    foreach check {setup hold} {
+      if { $check ni $checks } {
+        lappend unknown "$session: no $check slack"
+      }
+    }
+    set clock_levels {}
+    foreach row [entries $seen clock] {
+      dict lappend clock_levels [lindex $row 0] [lindex $row 1]
+    }
+    foreach clock [setting FLAT_CLOCKS_[lindex [split $session -] 0]] {
+      set wanted [expr { $clock eq "core_clk" ? [concat all $level_names] : "all" }]
+      foreach level $wanted {
+        if { $level ni [entries $clock_levels $clock] } {
+          lappend unknown "$session: no $clock figures for $level"
+        }
+      }
+    }
+    set gray_lanes [lmap row [entries $seen gray] { lindex $row 0 }]
+    foreach lane $lanes {
+      if { $lane ni $gray_lanes } {
+        lappend unknown "$session: no Gray pointer figures for lane $lane"
+      }
+    }
+    if { $status ni {0 1} } {
+      lappend unknown "$session: session exit $status"
+    } elseif { $status == 1 && [llength [lsearch -all -glob $missed "$session: *"]] == 0 } {
+      lappend unknown "$session: session exit 1 without a missed limit"
+    }
+  }
+
+  set lines {}
+  proc add { args } {
+    lappend ::lines {*}$args
+  }
+  add "Flat timing of dcss with its four slots" ""
+
+  add "1 Slack (ns)" ""
+  add [format "  %-6s %-6s %10s %10s %10s %10s  %s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" verdict]
+  foreach session $sessions {
+    set figures {}
+    set verdicts {}
+    foreach row [entries $rows slack] {
+      lassign $row row_session check worst total verdict
+      if { $row_session eq $session } {
+        dict set figures $check [list $worst $total]
+        lappend verdicts $verdict
+      }
+    }
+    set cells {}
+    foreach check {setup hold} {
+      set pair [entries $figures $check]
+      lappend cells {*}[expr { [llength $pair] == 2 ? $pair : {-- --} }]
+    }
+    set verdict met
+    if { [llength $verdicts] < 2 || "NO DATA" in $verdicts } {
+      set verdict "NO DATA"
+    } elseif { "MISSED" in $verdicts } {
+      set verdict MISSED
+    }
+    add [format "  %-6s %-6s %10s %10s %10s %10s  %s" {*}[split $session -] {*}$cells $verdict]
+  }
+  add ""
+
+  add "2 Clock arrivals (ns): late arrival of the rising edge at every register" \
+      "  and SRAM clock pin; insertion is the max, skew is max - min" ""
+  add [format "  %-6s %-6s %-10s %-8s %6s %7s %7s %7s %7s  %s" mode corner clock level sinks min mean max skew verdict]
+  foreach row [entries $rows clock] {
+    lassign $row session clock level sinks low mean high skew verdict
+    add [format "  %-6s %-6s %-10s %-8s %6s %7s %7s %7s %7s  %s" {*}[split $session -] $clock $level $sinks $low $mean $high $skew $verdict]
+  }
+  add ""
+
+  add "3 Gray pointer buses (ns): launch clock pin to synchronizer D, worst bit," \
+      "  and the spread of the five D arrivals" ""
+  add [format "  %-6s %-6s %-5s %-10s %7s %7s  %s" mode corner lane "launch" delay spread verdict]
+  foreach row [entries $rows gray] {
+    lassign $row session lane clock delay spread verdict
+    add [format "  %-6s %-6s %-5s %-10s %7s %7s  %s" {*}[split $session -] $lane $clock $delay $spread $verdict]
+  }
+  add ""
+
+  add "4 Worst paths" ""
+  add [format "  %-6s %-6s %-6s %8s  %s" mode corner check slack "startpoint -> endpoint (path group)"]
+  foreach row [entries $rows slack] {
+    lassign $row session check worst total verdict route slack
+    add [format "  %-6s %-6s %-6s %8s  %s" {*}[split $session -] $check $slack $route]
+  }
+  add ""
+
+  add "5 Limits" ""
+  add "  setup and hold WNS >= $wns_limit ns"
+  foreach {clock limit} $tree_limits {
+    add "  $clock insertion <= [lindex $limit 0] ns, skew <= [lindex $limit 1] ns"
+  }
+  add "  Gray pointer delay <= $gray_delay ns, spread <= $gray_spread ns" ""
+
+  add "6 Inputs" ""
+  foreach input [lsort -unique $inputs] {
+    add [format "  %-17s %s" {*}$input]
+  }
+  add ""
+
+  if { [llength $unknown] > 0 } {
+    add "FAIL: [llength $unknown] items missing, [llength $missed] limits missed"
+  } elseif { [llength $missed] > 0 } {
+    add "FAIL: [llength $missed] limits missed"
+  } else {
+    add "PASS: every limit met in [llength $sessions] sessions"
+  }
+  foreach problem [concat $unknown $missed] {
+    add "  $problem"
+  }
+
+  set table [join $lines "\n"]
+  puts $table
+  set report [open [setting FLAT_REPORT] w]
+  puts $report $table
+  close $report
+  if { [llength $unknown] > 0 } {
+    exit 2
+  }
+  exit [expr { [llength $missed] > 0 }]
 }
 
 # ==========================================================================
 # Flat design
 # ==========================================================================
+set mode    [setting FLAT_MODE]
+set corner  [setting FLAT_CORNER]
+set folder  [setting FLAT_OUT]
+set figures {}
+
+proc input_row { label path {detail ""} } {
+  set stamp [clock format [file mtime $path] -format {%Y-%m-%d %H:%M}]
+  lappend ::figures [join [list input $label "$path ($stamp$detail)"] "\t"]
+}
+
+# The SPEF must be the level's own; its capacitance unit carries the
+# corner's RC scale, so it is shown with the inputs.
+proc spef_header { path level } {
+  set channel [open $path]
+  set header [read $channel 4096]
+  close $channel
+  if { ![regexp {\*DESIGN\s+"([^"]+)"} $header -> design] || $design ne $level } {
+    give_up "$path is no SPEF of $level"
+  }
+  if { ![regexp -line {^\*C_UNIT\s+(\S+\s+\S+)} $header -> unit] } {
+    give_up "$path has no capacitance unit"
+  }
+  return $unit
+}
+
+foreach library [setting FLAT_LIBS] {
+  read_liberty [need_file $library]
+}
 read_verilog [need_file [setting FLAT_SLOT_NETLIST]]
 read_verilog [need_file [setting FLAT_DCSS_NETLIST]]
 link_design dcss
+input_row "slot netlist" [setting FLAT_SLOT_NETLIST]
+input_row "dcss netlist" [setting FLAT_DCSS_NETLIST]
 
-read_spef [need_file [setting FLAT_DCSS_SPEF]]
+set dcss_spef [need_file [setting FLAT_DCSS_SPEF]]
 set slot_spef [need_file [setting FLAT_SLOT_SPEF]]
-foreach slot {0 1 2 3} {
-  read_spef -path u_slot$slot $slot_spef
+set dcss_unit [spef_header $dcss_spef dcss]
+set slot_unit [spef_header $slot_spef slot]
+read_spef $dcss_spef
+foreach level [lrange $level_names 1 end] {
+  read_spef -path $level $slot_spef
+}
+input_row "slot SPEF, $corner" $slot_spef ", C_UNIT $slot_unit"
+input_row "dcss SPEF, $corner" $dcss_spef ", C_UNIT $dcss_unit"
+
+# ==========================================================================
+# Parasitics
+# ==========================================================================
+# Unconnected pins (the 2P SRAMs' unused read data, an unused port bit)
+# are listed as unannotated drivers; a driver of a net with loads must
+# have its wires.
+with_output_to_variable annotation [list report_parasitic_annotation -report_unannotated]
+if { ![regexp {Found \d+ unannotated drivers} $annotation] } {
+  give_up "parasitic annotation report unparsed"
+}
+set bare {}
+set partial 0
+set listed 0
+foreach line [split $annotation "\n"] {
+  if { [regexp {^Found (\d+) partially unannotated drivers} $line -> partial] } {
+    set listed 0
+    continue
+  }
+  if { [regexp {^Found \d+ unannotated drivers} $line] } {
+    set listed 1
+    continue
+  }
+  set name [string trim $line]
+  if { !$listed || $name eq "" } {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if { [llength $driver] == 0 } {
+    set driver [get_ports -quiet $name]
+  }
+  if { [llength $driver] == 0 } {
+    lappend bare "$name (not found)"
+    continue
+  }
+  foreach net [get_nets -quiet -of_objects $driver] {
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if { [llength $loads] > 0 } {
+      lappend bare $name
+    }
+  }
+}
+if { [llength $bare] > 0 } {
+  puts "flat_timing: drivers without parasitics: [lrange $bare 0 9]"
+}
+if { [llength $bare] > 0 || $partial > 0 } {
+  give_up "[llength $bare] drivers of loaded nets without parasitics, $partial partially annotated"
 }
 
 # The port budgets count from the mean arrival of the built tree.
@@ -56,51 +332,163 @@ set ::clock_tree_built 1
 read_sdc [need_file [setting FLAT_SDC]]
 set_propagated_clock [all_clocks]
 
+set clock_names [lmap clock [all_clocks] { get_name $clock }]
+foreach name [setting FLAT_CLOCKS] {
+  if { $name ni $clock_names } {
+    give_up "the $mode constraints define no $name"
+  }
+}
+
+proc shown { value } {
+  if { $value eq "" } {
+    return --
+  }
+  return [format %.3f $value]
+}
+
+# Verdict of figures against their upper limits
+proc judge { args } {
+  set verdict met
+  foreach {value limit} $args {
+    if { $value eq "" } {
+      return "NO DATA"
+    }
+    if { $limit ne "" && $value > $limit } {
+      set verdict MISSED
+    }
+  }
+  return $verdict
+}
+
+# ==========================================================================
+# Slack
+# ==========================================================================
+set path_report [open [file join $folder paths.txt] w]
+foreach {sense check} {max setup min hold} {
+  with_output_to_variable text [list report_worst_slack -$sense -digits 4]
+  set worst ""
+  regexp "worst slack $sense (-?\[0-9.\]+)" $text -> worst
+  with_output_to_variable text [list report_tns -$sense -digits 4]
+  set total ""
+  regexp "tns $sense (-?\[0-9.\]+)" $text -> total
+
+  with_output_to_variable text [list report_checks -path_delay $sense -sort_by_slack -group_path_count 1 -digits 3]
+  set start ""
+  set end ""
+  set slack ""
+  set group ""
+  regexp -line {^Startpoint: (\S+)} $text -> start
+  regexp -line {^Endpoint: (\S+)} $text -> end
+  regexp -line {^Path Group: (.+)$} $text -> group
+  regexp -line {^\s*(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text -> slack
+  if { $start eq "" || $end eq "" || $slack eq "" } {
+    give_up "no worst $check path"
+  }
+  puts $path_report "Worst $check path, $mode mode, $corner corner\n$text"
+
+  if { $worst eq "" || $total eq "" } {
+    set verdict "NO DATA"
+  } elseif { $worst < $wns_limit } {
+    set verdict MISSED
+  } else {
+    set verdict met
+  }
+  lappend figures [join [list slack $check [shown $worst] [shown $total] $verdict \
+    "$start -> $end ([string trim $group])" [format %+.3f $slack]] "\t"]
+}
+close $path_report
+
 # ==========================================================================
 # Arrivals
 # ==========================================================================
-# Latest arrival at a pin for the rising edge of a clock, rise or fall,
-# from the source of the clock, latency included.
-proc late_arrival { pin clock } {
+# Latest arrival at a pin for each clock's rising edge, rise or fall, from
+# the source of the clock, latency included: {clock ns}.
+proc late_arrivals { pin } {
   with_output_to_variable text [list report_arrival -digits 4 $pin]
-  set latest ""
+  set found {}
   foreach line [split $text "\n"] {
-    if { ![regexp "^\\s*\\($clock \\^\\)\\s+r\\s+(\\S+):(\\S+)\\s+f\\s+(\\S+):(\\S+)" $line -> rise_early rise_late fall_early fall_late] } {
+    if { ![regexp {^\s*\((\S+) \^\)\s+r\s+(\S+):(\S+)\s+f\s+(\S+):(\S+)} $line -> clock rise_early rise_late fall_early fall_late] } {
       continue
     }
     foreach value [list $rise_late $fall_late] {
-      if { [string is double -strict $value] && ($latest eq "" || $value > $latest) } {
-        set latest $value
+      if { [string is double -strict $value] && (![dict exists $found $clock] || $value > [dict get $found $clock]) } {
+        dict set found $clock $value
       }
     }
   }
-  return $latest
+  return $found
 }
 
-# Table rows and the verdict
-set rows {}
-set missed 0
-set unknown 0
+# ==========================================================================
+# Clock trees
+# ==========================================================================
+# Sinks are the clock pins of the edge-triggered registers, the slots'
+# included, and of the SRAMs; clock gates are latches and no sinks.
+set sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set sinks [get_full_name $pin] $pin
+}
+foreach sram [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
+  foreach pin [get_pins -quiet -of_objects $sram -filter "name =~ *_CLK && name !~ *BIST*"] {
+    dict set sinks [get_full_name $pin] $pin
+  }
+}
 
-proc row { name value limit sense } {
-  global rows missed unknown
-  if { $value eq "" } {
-    set verdict "NO DATA"
-    incr unknown
-    set shown "--"
-  } else {
-    set shown [format %.3f $value]
-    if { ($sense eq "max" && $value > $limit) || ($sense eq "min" && $value < $limit) } {
-      set verdict "MISSED"
-      incr missed
-    } else {
-      set verdict "met"
+set tree {}
+dict for {name pin} $sinks {
+  set level top
+  regexp {^(u_slot\d)/} $name -> level
+  dict for {clock arrival} [late_arrivals $pin] {
+    dict lappend tree $clock [list $level $arrival]
+  }
+}
+
+foreach clock $clock_names {
+  if { ![dict exists $tree $clock] } {
+    give_up "$clock reaches no register"
+  }
+  set groups [dict create all {}]
+  foreach sink [dict get $tree $clock] {
+    lassign $sink level arrival
+    dict lappend groups all $arrival
+    dict lappend groups $level $arrival
+  }
+  if { $clock eq "core_clk" } {
+    foreach level $level_names {
+      if { ![dict exists $groups $level] } {
+        give_up "core_clk reaches no register of $level"
+      }
     }
   }
-  set bound [expr { $sense eq "max" ? "<= $limit" : ">= $limit" }]
-  lappend rows [format "  %-44s %10s %10s   %s" $name $shown $bound $verdict]
+
+  foreach level [concat all $level_names] {
+    if { ![dict exists $groups $level] } {
+      continue
+    }
+    set times [dict get $groups $level]
+    set low  [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+    set skew [expr { $high - $low }]
+    set verdict -
+    if { $level eq "all" && [dict exists $tree_limits $clock] } {
+      lassign [dict get $tree_limits $clock] insertion_limit skew_limit
+      set verdict [judge $high $insertion_limit $skew $skew_limit]
+    }
+    lappend figures [join [list clock $clock $level [llength $times] \
+      [shown $low] [shown $mean] [shown $high] [shown $skew] $verdict] "\t"]
+  }
 }
 
+# ==========================================================================
+# Gray-coded pointer buses
+# ==========================================================================
+# Each lane buffer's write pointer crosses to core_clk through a two-stage
+# synchronizer in the aligner. For each bit, the datapath runs from the
+# launching register's clock pin to the synchronizer's D pin. The spread
+# is the latest D arrival minus the earliest over the bits, each measured
+# from the launching edge at the clock's source, so the launch latency
+# counts. In shift mode core_clk launches them too.
 proc bit_of { name } {
   if { [regexp {write_gray_q\\?\[(\d+)\\?\]} $name -> bit] || [regexp {stage1_q\\?\[(\d+)\\?\]} $name -> bit] } {
     return $bit
@@ -108,15 +496,7 @@ proc bit_of { name } {
   return ""
 }
 
-# ==========================================================================
-# Gray-coded pointer buses
-# ==========================================================================
-# For each bit, the datapath runs from the launching register's clock pin
-# to the synchronizer's D pin. The spread is the latest D arrival minus the
-# earliest over the bits, each measured from the launching edge at the
-# lane clock's source, so the launch latency counts.
-foreach lane {0 1 2 3} {
-  set clock lane${lane}_clk
+foreach lane $lanes {
   set launches {}
   foreach cell [get_cells -quiet u_lane_buffer${lane}*write_gray_q*] {
     dict set launches [bit_of [get_full_name $cell]] $cell
@@ -131,114 +511,63 @@ foreach lane {0 1 2 3} {
 
   set delays {}
   set arrivals {}
+  set launch_clocks {}
   foreach bit {0 1 2 3 4} {
     if { ![dict exists $launches $bit] || ![dict exists $captures $bit] } {
       continue
     }
-    set launch [late_arrival [get_pins [get_full_name [dict get $launches $bit]]/CLK] $clock]
-    set capture [late_arrival [get_pins [get_full_name [dict get $captures $bit]]/D] $clock]
-    if { $launch eq "" || $capture eq "" } {
+    set launch_times [late_arrivals [get_pins [get_full_name [dict get $launches $bit]]/CLK]]
+    if { [dict size $launch_times] != 1 } {
       continue
     }
+    lassign $launch_times clock launch
+    set capture_times [late_arrivals [get_pins [get_full_name [dict get $captures $bit]]/D]]
+    if { ![dict exists $capture_times $clock] } {
+      continue
+    }
+    set capture [dict get $capture_times $clock]
     lappend delays [expr { $capture - $launch }]
     lappend arrivals $capture
+    lappend launch_clocks $clock
   }
 
-  # A bus with a bit missing can't be judged.
+  # A bus with a bit missing, or launched by two clocks, can't be judged.
   set delay ""
   set spread ""
-  if { [llength $delays] == 5 } {
+  set launch_clocks [lsort -unique $launch_clocks]
+  if { [llength $delays] == 5 && [llength $launch_clocks] == 1 } {
     set delay [tcl::mathfunc::max {*}$delays]
     set spread [expr { [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals] }]
   }
-  row "lane $lane Gray pointer, datapath delay (ns)" $delay 6.0 max
-  row "lane $lane Gray pointer, bit-to-bit spread (ns)" $spread 1.5 max
+  lappend figures [join [list gray $lane [expr { $launch_clocks eq "" ? "--" : [join $launch_clocks ,] }] \
+    [shown $delay] [shown $spread] [judge $delay $gray_delay $spread $gray_spread]] "\t"]
 }
 
 # ==========================================================================
-# Clock trees
+# Figures
 # ==========================================================================
-# Sinks are the clock pins of the rising-edge registers, the slots'
-# included, and of the SRAMs. Clock gates are no sinks. Insertion is the
-# latest arrival, skew the latest minus the earliest of those arrivals.
-set srams [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13*"]
-
-proc tree { clock insertion_limit skew_limit } {
-  global srams
-  set sinks {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if { [string match "sg13g2_*lgcp*" [get_property $cell ref_name]] } {
-      continue
-    }
-    dict set sinks [get_full_name $pin] $pin
-  }
-  foreach sram $srams {
-    foreach name {A_CLK B_CLK} {
-      foreach pin [get_pins -quiet [get_full_name $sram]/$name] {
-        dict set sinks [get_full_name $pin] $pin
-      }
-    }
-  }
-
-  set arrivals {}
-  foreach pin [dict values $sinks] {
-    set arrival [late_arrival $pin $clock]
-    if { $arrival ne "" } {
-      lappend arrivals $arrival
-    }
-  }
-  set insertion ""
-  set skew ""
-  if { [llength $arrivals] > 0 } {
-    set insertion [tcl::mathfunc::max {*}$arrivals]
-    set skew [expr { $insertion - [tcl::mathfunc::min {*}$arrivals] }]
-  }
-  row "$clock insertion delay, [llength $arrivals] sinks (ns)" $insertion $insertion_limit max
-  row "$clock skew (ns)" $skew $skew_limit max
-}
-
-tree core_clk 5.1 0.8
-foreach lane {0 1 2 3} {
-  tree lane${lane}_clk 2.7 0.5
-}
-
-# ==========================================================================
-# Worst slack
-# ==========================================================================
-proc worst { sense } {
-  with_output_to_variable text [list report_worst_slack -$sense -digits 4]
-  if { [regexp {worst slack\s+(?:max\s+|min\s+)?(-?[0-9.]+)} $text -> slack] } {
-    return $slack
-  }
-  return ""
-}
-
-row "setup WNS (ns)" [worst max] 0.0 min
-row "hold WNS (ns)" [worst min] 0.0 min
-
-# ==========================================================================
-# Table
-# ==========================================================================
-set lines [list "Flat timing of dcss, $corner corner, parasitics: [setting FLAT_SOURCE]" ""]
-lappend lines [format "  %-44s %10s %10s   %s" check value limit verdict]
-lappend lines {*}$rows
-lappend lines ""
-if { $unknown > 0 } {
-  lappend lines "FAIL: $unknown figures could not be computed, $missed limits missed"
-} elseif { $missed > 0 } {
-  lappend lines "FAIL: $missed limits missed"
-} else {
-  lappend lines "PASS: every limit met"
-}
-
-set table [join $lines "\n"]
-puts $table
-set report [open [setting FLAT_REPORT] w]
-puts $report $table
+set report [open [file join $folder figures.tsv] w]
+puts $report [join $figures "\n"]
 close $report
 
+set missed 0
+set unknown 0
+puts "Flat timing of dcss, $mode mode, $corner corner"
+foreach row $figures {
+  set fields [split $row "\t"]
+  puts "  [join $fields {  }]"
+  set verdict [lindex $fields end]
+  if { [lindex $fields 0] eq "slack" } {
+    set verdict [lindex $fields 4]
+  }
+  switch -- $verdict {
+    MISSED    { incr missed }
+    "NO DATA" { incr unknown }
+  }
+}
 if { $unknown > 0 } {
+  puts "flat_timing: $unknown figures could not be computed"
   exit 2
 }
+puts "flat_timing: $mode $corner, $missed limits missed"
 exit [expr { $missed > 0 }]
