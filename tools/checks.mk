@@ -101,49 +101,61 @@ scan-sim-fail:
 # ==========================================================================
 # Flat timing
 # ==========================================================================
-# Both levels' final netlists and SPEF, one corner a laypnr session. Under
-# FLAT_PARASITICS=estimate a level that has no SPEF yet is read from its
-# FLAT_STAGE database, with parasitics estimated from the placement.
+# The top and its four slots as one design, from the netlists and SPEF of
+# the last whole sign-off runs in FLAT_SIGNOFF; the slot's SPEF is read
+# into each instance. One mode at one corner a laypnr session, at most
+# FLAT_JOBS at a time, then the summary judges all four together, so a
+# session that failed or left a section out fails the check.
 
-FLAT_DIR        = $(VERIFY)/flat_timing
-FLAT_PARASITICS ?= spef
-FLAT_STAGE      ?= 3_place
-SRAM_LIB_NAMES   = $(SRAM_2P) $(SRAM_1P)
-FLAT_LIBS_slow   = $(STD_SLOW_LIB) $(foreach sram,$(SRAM_LIB_NAMES),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
-FLAT_LIBS_fast   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                   $(foreach sram,$(SRAM_LIB_NAMES),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+FLAT_DIR             ?= $(VERIFY)/flat_timing
+FLAT_SIGNOFF         ?= $(BUILD)/signoff
+FLAT_JOBS            ?= 4
+FLAT_MODES           := func shift
+FLAT_CORNERS         := slow fast
+FLAT_SESSIONS         = $(foreach mode,$(FLAT_MODES),$(addprefix $(mode)-,$(FLAT_CORNERS)))
+FLAT_TARGETS          = $(addprefix flat-timing-,$(FLAT_SESSIONS))
 
-# $(1) corner, $(2) level: the final netlist and SPEF, or under 'estimate'
-# for a level without them, both written from the placement
-define flat_inputs
-	final=$(BUILD)/$(2)/results/6_final; \
-	if [ -f $$final.v ] && [ -f $$final.spef ]; then \
-	  ln -sf $$(realpath $$final.v) $(FLAT_DIR)/$(1)/$(2).v; \
-	  ln -sf $$(realpath $$final.spef) $(FLAT_DIR)/$(1)/$(2).spef; \
-	  echo "$(2) extracted" >> $(FLAT_DIR)/$(1)/sources; \
-	elif [ "$(FLAT_PARASITICS)" = estimate ]; then \
-	  FLAT_STEP=estimate FLAT_CORNER=$(1) FLAT_LIBS="$(FLAT_LIBS_$(1))" \
-	    FLAT_DB=$(BUILD)/$(2)/results/$(FLAT_STAGE).odb FLAT_RC=$(PLATFORM_DIR)/setRC.tcl \
-	    FLAT_NETLIST_OUT=$(FLAT_DIR)/$(1)/$(2).v FLAT_SPEF_OUT=$(FLAT_DIR)/$(1)/$(2).spef \
-	    $(PNR_TOOL) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)/estimate_$(2).log 2>&1 \
-	    || { tail -20 $(FLAT_DIR)/$(1)/estimate_$(2).log; exit 1; }; \
-	  echo "$(2) estimated from $(FLAT_STAGE)" >> $(FLAT_DIR)/$(1)/sources; \
-	else \
-	  echo "$(2) has no $$final.v and $$final.spef"; \
-	fi
-endef
+FLAT_SDC_func        := constraints/dcss_func.sdc
+FLAT_SDC_shift       := constraints/dcss_shift.sdc
+FLAT_CLOCKS_func     := core_clk lane0_clk lane1_clk lane2_clk lane3_clk hclk
+FLAT_CLOCKS_shift    := core_clk
+FLAT_LIBS_slow        = $(STD_SLOW_LIB) $(slot_MACRO_SLOW_LIBS)
+FLAT_LIBS_fast        = $(STD_FAST_LIB) $(slot_MACRO_FAST_LIBS)
+FLAT_EXTRACTION_slow := slow_1p08V_125C
+FLAT_EXTRACTION_fast := fast_1p32V_m40C
 
-flat-timing: flat-timing-slow flat-timing-fast
+# $(1) level, $(2) corner; FLAT_SPEF_<level>_<corner> replaces one SPEF.
+flat_spef   = $(or $(FLAT_SPEF_$(1)_$(2)),$(FLAT_SIGNOFF)/$(1)/parasitics/$(FLAT_EXTRACTION_$(2)).spef)
+flat_mode   = $(word 1,$(subst -, ,$*))
+flat_corner = $(word 2,$(subst -, ,$*))
 
-flat-timing-%:
+.PHONY: flat-timing flat-timing-summary flat-timing-fail $(FLAT_TARGETS)
+
+# The sessions' failures are judged by the summary.
+flat-timing:
+	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	-$(MAKE) --no-print-directory -k -j $(FLAT_JOBS) $(FLAT_TARGETS)
+	$(MAKE) --no-print-directory flat-timing-summary
+
+$(FLAT_TARGETS): flat-timing-%:
 	rm -rf $(FLAT_DIR)/$* && mkdir -p $(FLAT_DIR)/$*
-	$(call flat_inputs,$*,slot)
-	$(call flat_inputs,$*,dcss)
-	FLAT_STEP=report FLAT_CORNER=$* FLAT_LIBS="$(FLAT_LIBS_$*)" FLAT_SDC=$(dcss_SDC) \
-	  FLAT_SOURCE="$$(paste -sd, $(FLAT_DIR)/$*/sources | sed 's/,/, /g')" \
-	  FLAT_SLOT_NETLIST=$(FLAT_DIR)/$*/slot.v FLAT_SLOT_SPEF=$(FLAT_DIR)/$*/slot.spef \
-	  FLAT_DCSS_NETLIST=$(FLAT_DIR)/$*/dcss.v FLAT_DCSS_SPEF=$(FLAT_DIR)/$*/dcss.spef \
-	  FLAT_REPORT=$(FLAT_DIR)/$*/table.txt \
-	  $(PNR_TOOL) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*/report.log 2>&1; \
-	  status=$$?; sed -n '/^Flat timing/,$$p' $(FLAT_DIR)/$*/report.log; grep '^flat_timing:' $(FLAT_DIR)/$*/report.log; \
+	FLAT_STEP=session FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner) FLAT_OUT=$(FLAT_DIR)/$* \
+	  FLAT_LIBS="$(FLAT_LIBS_$(flat_corner))" FLAT_SDC=$(FLAT_SDC_$(flat_mode)) FLAT_CLOCKS="$(FLAT_CLOCKS_$(flat_mode))" \
+	  FLAT_SLOT_NETLIST=$(FLAT_SIGNOFF)/slot/layout/final.v FLAT_SLOT_SPEF=$(call flat_spef,slot,$(flat_corner)) \
+	  FLAT_DCSS_NETLIST=$(FLAT_SIGNOFF)/dcss/layout/final.v FLAT_DCSS_SPEF=$(call flat_spef,dcss,$(flat_corner)) \
+	  $(call layout_check,scripts/flat_timing.tcl) > $(FLAT_DIR)/$*/session.log 2>&1; \
+	  status=$$?; echo $$status > $(FLAT_DIR)/$*/exit; grep '^flat_timing:' $(FLAT_DIR)/$*/session.log; \
 	  test $$status -eq 0
+
+flat-timing-summary:
+	FLAT_STEP=summary FLAT_DIR=$(FLAT_DIR) FLAT_SESSIONS="$(FLAT_SESSIONS)" FLAT_REPORT=$(FLAT_DIR)/summary.txt \
+	  FLAT_CLOCKS_func="$(FLAT_CLOCKS_func)" FLAT_CLOCKS_shift="$(FLAT_CLOCKS_shift)" tclsh scripts/flat_timing.tcl
+
+# A slot SPEF named where there is none must fail the check: both fast
+# sessions stop at the missing file and the summary finds no figures.
+flat-timing-fail:
+	mkdir -p $(VERIFY)
+	! $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(VERIFY)/flat_timing_fail \
+	  FLAT_SPEF_slot_fast=$(VERIFY)/flat_timing_fail/none/slot.spef > $(VERIFY)/flat_timing_fail.log 2>&1
+	grep '^flat_timing: missing .*none/slot.spef' $(VERIFY)/flat_timing_fail.log
+	grep -A3 '^FAIL' $(VERIFY)/flat_timing_fail/summary.txt
