@@ -21,9 +21,11 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 include tools/tools.mk
 include tools/checks.mk
+include mk/views.mk
+include mk/blackbox.mk
 
-.PHONY: ci signoff own-checks all slot dcss synth-slot place-slot cts-slot grt-slot route-slot final-slot \
-        synth-dcss place-dcss cts-dcss grt-dcss route-dcss clean
+.PHONY: ci signoff own-checks all slot dcss synth-slot place-slot cts-slot grt-slot route-slot eco-slot final-slot \
+        synth-dcss place-dcss cts-dcss grt-dcss route-dcss eco-dcss clean
 all: slot dcss
 
 # ==========================================================================
@@ -70,7 +72,7 @@ define stage
 endef
 
 # Each level's scripts, without the other level's own
-FLOW_SCRIPTS := $(wildcard flow/scripts/*.tcl)
+FLOW_SCRIPTS := $(filter-out flow/scripts/eco.tcl flow/scripts/views_%,$(wildcard flow/scripts/*.tcl))
 slot_SCRIPTS := $(filter-out flow/scripts/dcss_%,$(FLOW_SCRIPTS))
 dcss_SCRIPTS := $(filter-out flow/scripts/slot_%,$(FLOW_SCRIPTS))
 
@@ -82,6 +84,7 @@ $(1)_PLACE_STAMP     := $(BUILD)/$(1)/stamps/place
 $(1)_CTS_STAMP       := $(BUILD)/$(1)/stamps/cts
 $(1)_GRT_STAMP       := $(BUILD)/$(1)/stamps/grt
 $(1)_ROUTE_STAMP     := $(BUILD)/$(1)/stamps/route
+$(1)_ECO_STAMP       := $(BUILD)/$(1)/stamps/eco
 $(1)_FINAL_STAMP     := $(BUILD)/$(1)/stamps/final
 $(1)_SYNTH_INPUTS     = $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk $$(if $$($(1)_PARAMETERS),$$(BUILD)/$(1)/parameters)
 $(1)_FLOORPLAN_INPUTS = $$($(1)_SYNTH_STAMP) $(BUILD)/$(1)/layout.sdc flow/$(1)/config.mk $$($(1)_SCRIPTS) \
@@ -90,7 +93,8 @@ $(1)_PLACE_INPUTS     = $$($(1)_FLOORPLAN_STAMP) flow/$(1)/config.mk
 $(1)_CTS_INPUTS       = $$($(1)_PLACE_STAMP) flow/$(1)/config.mk
 $(1)_GRT_INPUTS       = $$($(1)_CTS_STAMP) flow/$(1)/config.mk
 $(1)_ROUTE_INPUTS     = $$($(1)_GRT_STAMP) flow/$(1)/config.mk
-$(1)_FINAL_INPUTS     = $$($(1)_ROUTE_STAMP) flow/$(1)/config.mk
+$(1)_ECO_INPUTS       = $$($(1)_ROUTE_STAMP) flow/$(1)/config.mk flow/scripts/eco.tcl scripts/corner_spef.sh
+$(1)_FINAL_INPUTS     = $$($(1)_ECO_STAMP) flow/$(1)/config.mk scripts/corner_spef.sh
 endef
 $(eval $(call level_stages,slot))
 $(eval $(call level_stages,dcss))
@@ -117,7 +121,10 @@ grt-slot: cts-slot
 route-slot: grt-slot
 	$(call stage,$(slot_ROUTE_STAMP),$(slot_ROUTE_INPUTS),do-route-slot)
 
-final-slot: route-slot
+eco-slot: route-slot
+	$(call stage,$(slot_ECO_STAMP),$(slot_ECO_INPUTS),do-eco-slot)
+
+final-slot: eco-slot
 	$(call stage,$(slot_FINAL_STAMP),$(slot_FINAL_INPUTS),do-final-slot)
 
 # LEF and timing views of the routed slot
@@ -144,7 +151,10 @@ grt-dcss: cts-dcss
 route-dcss: grt-dcss
 	$(call stage,$(dcss_ROUTE_STAMP),$(dcss_ROUTE_INPUTS),do-route-dcss)
 
-dcss: route-dcss
+eco-dcss: route-dcss
+	$(call stage,$(dcss_ECO_STAMP),$(dcss_ECO_INPUTS),do-eco-dcss)
+
+dcss: eco-dcss
 	$(call stage,$(dcss_FINAL_STAMP),$(dcss_FINAL_INPUTS),do-final-dcss)
 
 # ==========================================================================
@@ -152,16 +162,28 @@ dcss: route-dcss
 # ==========================================================================
 # Every level is rebuilt first, then judged from the bottom up.
 
-.PHONY: signoff
-# Whole sign-off of both levels, then the project's own checks of the
-# targets that the sign-off does not measure.
+.PHONY: signoff own-checks layout-checks
+
+# Whole sign-off of both levels, then the project's own checks and the
+# hand-off views. SIGNOFF_ARGS=--record renews runs/signoff.csv after a
+# change that moves the figures.
+SIGNOFF_ARGS ?=
+
 signoff: slot dcss
-	signoff run signoff/slot.toml -j $(THREADS)
-	signoff run signoff/dcss.toml -j $(THREADS)
+	signoff run signoff/slot.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/dcss.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory views
+
+# Flat timing reads the last whole sign-off's extraction, so CI, which runs
+# none, takes only the layout checks.
+LAYOUT_CHECKS := check-scan-slot check-scan-dcss scan-sim xprop
 
 own-checks: slot dcss
-	$(MAKE) --no-print-directory check-scan-slot check-scan-dcss scan-sim xprop flat-timing
+	$(MAKE) --no-print-directory $(LAYOUT_CHECKS) flat-timing
+
+layout-checks: slot dcss
+	$(MAKE) --no-print-directory $(LAYOUT_CHECKS)
 
 # ==========================================================================
 # Continuous integration
@@ -170,7 +192,7 @@ own-checks: slot dcss
 # levels), then the slot through global placement with its placement
 # checks, the whole layout of both levels, the floorplan and scan checks,
 # equivalence of both final netlists, the early sign-off of both levels and
-# the project's own checks.
+# the project's own layout checks.
 CI_OUT := $(BUILD)/ci
 
 ci:
@@ -183,13 +205,13 @@ ci:
 	$(MAKE) --no-print-directory equiv-slot equiv-dcss EQUIV_STAGE=6_final.odb
 	signoff run signoff/slot.toml --early $(BUILD)/slot/results/3_place.def -j $(THREADS) --out $(CI_OUT)/slot.early
 	signoff run signoff/dcss.toml --early $(BUILD)/dcss/results/3_place.def -j $(THREADS) --out $(CI_OUT)/dcss.early
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory layout-checks
 
 # ==========================================================================
 # Stage work
 # ==========================================================================
 
-.PHONY: do-synth-% do-floorplan-% do-place-% do-cts-% do-grt-% do-route-% do-final-% do-views-slot
+.PHONY: do-synth-% do-floorplan-% do-place-% do-cts-% do-grt-% do-route-% do-eco-% do-final-% do-views-slot
 
 do-synth-%:
 	$(call synthesize,$*)
@@ -246,12 +268,23 @@ do-route-%:
 	$(call layout,$*,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	grep -h 'DRT-0199\|GRT-0012\|ANT-000\|Total wire length =' $(BUILD)/$*/logs/5_2_route.log \
 	  > $(BUILD)/$*/5_2_route_summary.txt
+	cp $(BUILD)/$*/results/5_route.odb $(BUILD)/$*/results/5_route_pre_eco.odb
+
+# Repairs on the routed layout; without a miss the routed database stays.
+do-eco-%:
+	rm -f $(BUILD)/$*/results/5_4_eco.odb
+	$(call layout_script,$*,flow/scripts/eco.tcl)
+	if [ -f $(BUILD)/$*/results/5_4_eco.odb ]; then \
+	  cp $(BUILD)/$*/results/5_4_eco.odb $(BUILD)/$*/results/5_route.odb; \
+	else cp $(BUILD)/$*/results/5_route_pre_eco.odb $(BUILD)/$*/results/5_route.odb; fi
+	cat $(BUILD)/$*/5_4_eco_summary.txt
 
 # Final database, DEF, netlist and parasitics, then the merged GDS, the
 # picture and the scan chains; the top is timed flat with its slots too.
 do-final-%:
 	$(call layout,$*,do-finish)
 	$(call layout,$*,do-gds)
+	scripts/corner_spef.sh $(BUILD)/$*/results/6_final.spef $(BUILD)/$*/results/6_final
 	$(call layout_script,$*,flow/scripts/report_final.tcl)
 	$(MAKE) --no-print-directory final-picture-$* check-scan-$* CHECK_STAGE=6_final
 	$(if $(filter dcss,$*),$(MAKE) --no-print-directory flat-clock)
@@ -263,21 +296,23 @@ do-final-%:
 # Metal5 and TopMetal1, where the top routes over the slot.
 do-views-slot:
 	cp $(BUILD)/slot/results/6_final.odb $(BUILD)/slot/results/6_views.odb
-	cp $(BUILD)/slot/results/6_final.spef $(BUILD)/slot/results/6_views.spef
 	grep -v '^set_driving_cell' $(BUILD)/slot/results/6_final.sdc > $(BUILD)/slot/results/6_views.sdc
-	$(call layout,slot,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow)
-	$(call layout,slot,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typ)
-	$(call layout,slot,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast)
+	for corner in slow typ fast; do \
+	  cp $(BUILD)/slot/results/6_final_$$corner.spef $(BUILD)/slot/results/6_views.spef && \
+	  $(call layout,slot,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$$corner) || exit 1; \
+	done
 	$(call layout_script,slot,flow/scripts/slot_open_abstract.tcl)
 	python3 scripts/merge_abstract.py $(BUILD)/slot/results/slot.lef $(BUILD)/slot/objects/slot_open.lef \
 	  Metal5 TopMetal1 > $(BUILD)/slot/results/slot_merged.lef
 	mv $(BUILD)/slot/results/slot_merged.lef $(BUILD)/slot/results/slot.lef
 
-# Clock arrivals and slack over the routed top and slots, as one design
+# Clock arrivals and slack over the routed top and slots, as one design,
+# from the layout's own extraction; the acceptance figures come from
+# flat-timing on sign-off's extraction.
 .PHONY: flat-clock
 flat-clock:
-	FLAT_SLOT_NETLIST=$(BUILD)/slot/results/6_final.v FLAT_SLOT_SPEF=$(BUILD)/slot/results/6_final.spef \
-	  FLAT_TOP_NETLIST=$(BUILD)/dcss/results/6_final.v FLAT_TOP_SPEF=$(BUILD)/dcss/results/6_final.spef \
+	FLAT_SLOT_NETLIST=$(BUILD)/slot/results/6_final.v FLAT_SLOT_SPEF=$(BUILD)/slot/results/6_final \
+	  FLAT_TOP_NETLIST=$(BUILD)/dcss/results/6_final.v FLAT_TOP_SPEF=$(BUILD)/dcss/results/6_final \
 	  FLAT_SDC=$(dcss_SDC) FLAT_REPORT=$(BUILD)/dcss/flat_clock.txt \
 	  FLAT_SLOW_LIBS="$(STD_SLOW_LIB) $(slot_MACRO_SLOW_LIBS)" FLAT_FAST_LIBS="$(STD_FAST_LIB) $(slot_MACRO_FAST_LIBS)" \
 	  $(call layout_check,scripts/flat_clock.tcl) > $(BUILD)/dcss/logs/flat_clock.log 2>&1 \
