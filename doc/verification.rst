@@ -114,17 +114,36 @@ Run                Case       Checks
                               extremes, 6 words of skew
 ``wander``         r5         two alignments during 2 words of wander either way
 ``lane_reset``     r2         four lane resets at different pointers, one a single lane cycle
-                              long; the other lanes stay bit-exact; same latency on rejoining
-``core_reset``     r16        core reset in traffic and during transfers, ERROR in the first
-                              ``hclk`` cycle after release, reset values, bit-exact afterwards
+                              long; the other lanes stay bit-exact; same latency on rejoining;
+                              32 rounds of all four lanes reset with their clocks stopped and
+                              enabled, each lane still busy after two edges; then a group
+                              alignment at the first latency
+``core_reset``     r16        a refused coefficient write met by a core reset at 48 points,
+                              ERROR each time; core reset in traffic and during transfers,
+                              ERROR in the first ``hclk`` cycle after release, reset values,
+                              bit-exact afterwards
 ``hreset``         r5         16 fabric resets inside writes; old or new value, never a mix; a
                               transfer in the first cycle after release is served
 ``running_slot``   r16        ``SLOT_RATE`` and coefficient accesses to a running slot refused;
-                              register map, W1C flags, coefficient read-back, ``CLIP``
+                              register map, W1C flags, coefficient read-back, ``CLIP``; the
+                              interpolating filter and the CIC interpolator each clip alone
+                              in every slot
 ``rate_change``    r16, r2    R changed on a disabled slot in traffic, bit-exact at the new R
 ``late_lane``      mixed      a lane 6 words behind the others is marked ``UNFIT``; the
                               realign command brings all four up, bit-exact
 =================  =========  ==================================================================
+
+In each ``lane_reset`` round the clocks stop with the write pointers at the
+round's number, and the resets are released one core cycle earlier against
+the enable than in the round before, so that the 32 rounds cover every
+pointer value and every count of cycles that the read state spends off.
+``LANE_CTRL.WINDOW`` is 0 during the rounds, so that a lane that started
+tracking by mistake reaches the marker left in its buffer within the round
+and shows as up or unfit. The clocks start for good before the lanes are
+enabled again. A lane enabled more than one window period before its clock
+started was seen to track over less than one period and come up ``UNFIT``,
+which the window of one to two periods in the specification, section 5.3,
+does not allow. That case is open and is not run.
 
 5 Own checks
 ============
@@ -156,22 +175,45 @@ flat timing                     ``make flat-timing``          Gray pointer delay
 6 Mutant survivors
 ==================
 
-Sign-off's mutant check passes at both levels. Two survivors of the first
-draws, the CIC interpolator's Q-channel clip detector (``round_saturate``,
-``&top_bits`` stuck at 1) and the interpolating filter's clip flag stuck
-off, are now caught by ``running_slot``, which makes each of these stages
-clip alone; each mutant was seen to fail that run. The survivors still
-open are listed below; each needs a sharper test.
+Sign-off's mutant check passes at both levels. The survivors of its draws
+are listed below with the test that now catches each, or the reason why the
+testbench cannot reach it. Each mutant was applied by hand to a copy of the
+RTL and seen to fail the run named, while the unchanged RTL passes every
+run. The two slot mutants pass every run.
 
-=====================================================  ============================================================
-Survivor                                               Why no run catches it
-=====================================================  ============================================================
-slot coefficient port: ``!enabled`` stuck at 1, and    the top never requests a coefficient access while the slot
-``coef_access`` stuck at 1 in the read enable          runs, so the slot's own guard cannot be reached from the
-                                                       ports
-lane 3 write-side reset synchronizer's second stage    the released lane re-tracks its fill either way
-without reset
-bridge ``complete`` inverted in the error response     the response register is loaded again before it is read
-register's load
-aligner ``S_OFF`` case stuck off for the read pointer  the pointer is placed afresh on leaving the off state
-=====================================================  ============================================================
+=========================  ===================================  ==================================================  ================
+Unit                       Mutation                             Test that catches it, or why none can               Run
+=========================  ===================================  ==================================================  ================
+CIC interpolator, Q clip   ``&top_bits`` stuck at 1 in          the CIC interpolator alone clips, on Q only, in     ``running_slot``
+                           ``round_saturate`` (slot level),     every slot
+                           the clip detector stuck off
+                           (slot 1, top level)
+interpolating filter       clip flag stuck off                  the interpolating filter alone clips, in every      ``running_slot``
+                                                                slot
+lane 3 reset synchronizer  write side's second stage without    round 31: a reset with the clock stopped leaves     ``lane_reset``
+                           reset                                the pointer at 31, the first edge steps it to 0
+                                                                and starts the tracking, and the lane comes up
+                                                                with no word written
+register bridge            ``complete`` inverted in the error   a refused coefficient write met by a core reset     ``core_reset``
+                           response register's load             40 ns after its address phase ends with OKAY,
+                                                                because the response register is reloaded during
+                                                                the reset, when the slot reads as disabled
+lane aligner, lane 1       ``S_OFF`` case stuck off for the     round 8: the read pointer, stepped while the lane   ``lane_reset``
+                           read pointer                         was off, shows a fill of 9 with the write pointer
+                                                                still, and the lane tracks and comes up with its
+                                                                clock stopped
+slot coefficient port      ``!enabled`` stuck at 1              not reachable here. The slot is tested where it     none
+                                                                stands, in the top's testbench. The register file
+                                                                refuses an access to an enabled slot (interface
+                                                                document, section 8.4), and the slot's enable
+                                                                follows ``SLOT_CTRL.ENABLE`` one cycle later, so
+                                                                ``coef_req`` never meets it. The slot's port
+                                                                ignores such a request (section 4), so only a
+                                                                testbench of the slot's own could drive one.
+slot coefficient port      ``coef_access`` stuck at 1 in the    not reachable. The memory still reads only when     none
+                           read enable                          it is enabled, so only the output register loads
+                                                                more often. It then differs only after a core
+                                                                reset cuts a filter read, until the next read,
+                                                                while ``coef_rdata`` is not valid without
+                                                                ``coef_ack`` (interface document, section 4).
+=========================  ===================================  ==================================================  ================
