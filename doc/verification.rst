@@ -145,6 +145,27 @@ started was seen to track over less than one period and come up ``UNFIT``,
 which the window of one to two periods in the specification, section 5.3,
 does not allow. That case is open and is not run.
 
+4.1 Slot coefficient port
+-------------------------
+
+The register file never passes a coefficient request to an enabled slot,
+so the top's testbench cannot show that the slot ignores one. The testbench
+``tb/slot_coef_tb.sv`` drives the ports of ``slot`` alone, at R = 2 with a
+frame of 64 words, in one run that sign-off adds to the slot's own runs for
+coverage and mutants. It checks the behaviour of the slot's ports given in
+the interface document, section 4, as listed below.
+
+=================================  ===============================================================
+Step                               Checks
+=================================  ===============================================================
+slot disabled                      every request acknowledged exactly 3 cycles later, read data
+                                   equal to the last word written
+slot running                       a write and a read 60 cycles after the start get no acknowledge,
+                                   and the output of 320 cycles equals that of a run without them
+slot enabled, not yet started      a write and a read get no acknowledge
+slot disabled again                every filter tap reads back as written before the runs
+=================================  ===============================================================
+
 5 Own checks
 ============
 
@@ -179,7 +200,9 @@ Sign-off's mutant check passes at both levels. The survivors of its draws
 are listed below with the test that now catches each, or the reason why the
 testbench cannot reach it. Each mutant was applied by hand to a copy of the
 RTL and seen to fail the run named, while the unchanged RTL passes every
-run. The two slot mutants pass every run.
+run. The slot's coefficient port is also tested by a testbench of the slot
+alone (section 4.1), which catches the first of its two mutants. The second
+passes every run of both testbenches.
 
 =========================  ===================================  ==================================================  ================
 Unit                       Mutation                             Test that catches it, or why none can               Run
@@ -202,18 +225,16 @@ lane aligner, lane 1       ``S_OFF`` case stuck off for the     round 8: the rea
                            read pointer                         was off, shows a fill of 9 with the write pointer
                                                                 still, and the lane tracks and comes up with its
                                                                 clock stopped
-slot coefficient port      ``!enabled`` stuck at 1              not reachable here. The slot is tested where it     none
-                                                                stands, in the top's testbench. The register file
-                                                                refuses an access to an enabled slot (interface
-                                                                document, section 8.4), and the slot's enable
-                                                                follows ``SLOT_CTRL.ENABLE`` one cycle later, so
-                                                                ``coef_req`` never meets it. The slot's port
-                                                                ignores such a request (section 4), so only a
-                                                                testbench of the slot's own could drive one.
+slot coefficient port      ``!enabled`` stuck at 1              a write and a read of a coefficient word while the  ``slot_coef_tb``
+                                                                slot runs are acknowledged, where the slot's port
+                                                                must ignore them (interface document, section 4).
+                                                                The top cannot reach it, because the register
+                                                                file refuses such an access (section 8.4).
 slot coefficient port      ``coef_access`` stuck at 1 in the    not reachable. The memory still reads only when     none
                            read enable                          it is enabled, so only the output register loads
                                                                 more often. It then differs only after a core
                                                                 reset cuts a filter read, until the next read,
                                                                 while ``coef_rdata`` is not valid without
                                                                 ``coef_ack`` (interface document, section 4).
+                                                                This holds at the slot's own ports too.
 =========================  ===================================  ==================================================  ================

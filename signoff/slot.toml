@@ -33,6 +33,15 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"   # u_dec_state, u_int_state
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"   # u_coef
 
 # ==========================================================================
+# Extra bench
+# ==========================================================================
+# The register file never lets a request reach an enabled slot, so only a
+# bench at the slot's own ports can check that the slot ignores one.
+[[extra_bench]]
+top   = "slot_coef_tb"
+files = ["tb/slot_coef_tb.sv"]
+
+# ==========================================================================
 # Scan
 # ==========================================================================
 [[inserted]]
