@@ -93,7 +93,7 @@ $(1)_PLACE_INPUTS     = $$($(1)_FLOORPLAN_STAMP) flow/$(1)/config.mk
 $(1)_CTS_INPUTS       = $$($(1)_PLACE_STAMP) flow/$(1)/config.mk
 $(1)_GRT_INPUTS       = $$($(1)_CTS_STAMP) flow/$(1)/config.mk
 $(1)_ROUTE_INPUTS     = $$($(1)_GRT_STAMP) flow/$(1)/config.mk
-$(1)_ECO_INPUTS       = $$($(1)_ROUTE_STAMP) flow/$(1)/config.mk flow/scripts/eco.tcl scripts/corner_spef.sh
+$(1)_ECO_INPUTS       = $$($(1)_ROUTE_STAMP) flow/$(1)/config.mk flow/scripts/eco.tcl scripts/corner_spef.sh constraints/$(1)_shift.sdc
 $(1)_FINAL_INPUTS     = $$($(1)_ECO_STAMP) flow/$(1)/config.mk scripts/corner_spef.sh
 endef
 $(eval $(call level_stages,slot))
@@ -271,13 +271,22 @@ do-route-%:
 	cp $(BUILD)/$*/results/5_route.odb $(BUILD)/$*/results/5_route_pre_eco.odb
 
 # Repairs on the routed layout; without a miss the routed database stays.
+# One session a mode, each on the last one's database.
+ECO_SDC_func  = $(BUILD)/$*/layout.sdc
+ECO_SDC_shift = constraints/$*_shift.sdc
+
 do-eco-%:
-	rm -f $(BUILD)/$*/results/5_4_eco.odb
-	$(call layout_script,$*,flow/scripts/eco.tcl)
-	if [ -f $(BUILD)/$*/results/5_4_eco.odb ]; then \
-	  cp $(BUILD)/$*/results/5_4_eco.odb $(BUILD)/$*/results/5_route.odb; \
-	else cp $(BUILD)/$*/results/5_route_pre_eco.odb $(BUILD)/$*/results/5_route.odb; fi
-	cat $(BUILD)/$*/5_4_eco_summary.txt
+	cp $(BUILD)/$*/results/5_route_pre_eco.odb $(BUILD)/$*/results/5_4_eco_input.odb
+	for mode in func shift; do \
+	  rm -f $(BUILD)/$*/results/5_4_eco.odb; \
+	  sdc=$(ECO_SDC_func); [ $$mode = func ] || sdc=$(ECO_SDC_shift); \
+	  $(call layout_script,$*,flow/scripts/eco.tcl) ECO_MODE=$$mode ECO_INPUT=5_4_eco_input.odb \
+	    ECO_SDC=$(CURDIR)/$$sdc RUN_LOG_NAME_STEM=eco_$$mode || exit 1; \
+	  if [ -f $(BUILD)/$*/results/5_4_eco.odb ]; then \
+	    mv $(BUILD)/$*/results/5_4_eco.odb $(BUILD)/$*/results/5_4_eco_input.odb; fi; \
+	  cat $(BUILD)/$*/5_4_eco_summary_$$mode.txt; \
+	done
+	mv $(BUILD)/$*/results/5_4_eco_input.odb $(BUILD)/$*/results/5_route.odb
 
 # Final database, DEF, netlist and parasitics, then the merged GDS, the
 # picture and the scan chains; the top is timed flat with its slots too.

@@ -77,10 +77,12 @@ export GPL_TIMING_DRIVEN      = 1
 # The core clock's trunk and H-tree to the slots are built by the pre-tree
 # hook, which hands the tree builder only the nets below them; the post-tree
 # hook delays the top's taps to the slots' mean arrival, then sets the port
-# budgets from the built tree and repairs timing. The skew bound makes
-# CTS_ARGS repeat the cluster size and buffer distance.
+# budgets from the built tree and repairs timing. With a skew bound of
+# 0.4 ns the east tap's tree spread its registers over 0.5 ns once routed
+# (run 09), so the bound is 0.15 ns; it makes CTS_ARGS repeat the cluster
+# size and buffer distance.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-                                -distance_between_buffers 100 -max_skew 0.4
+                                -distance_between_buffers 100 -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(REPO)/flow/scripts/dcss_clock_trunk.tcl
 export POST_CTS_TCL           = $(REPO)/flow/scripts/dcss_post_cts.tcl
@@ -96,5 +98,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # --------------------------------------------------------------------------
 # ECO on the routed layout
 # --------------------------------------------------------------------------
+# The ECO times each mode on the final extraction as sign-off scales it, and
+# reads hold up to 16 ps better than sign-off does (run 08), so it keeps
+# 0.03 ns of hold. The repairs before routing keep 0.1 ns, which the slot's
+# worst hold lost between global routing and extraction; what the top loses
+# beyond that, the ECO repairs.
 export ECO_SETUP_MARGIN = 0.0
-export ECO_HOLD_MARGIN  = 0.02
+export ECO_HOLD_MARGIN  = 0.03

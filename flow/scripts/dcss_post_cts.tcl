@@ -119,11 +119,12 @@ proc delay_before { name master } {
   return [$delay getName]
 }
 
-# Cell that gives at least the time missing, or the smallest
+# Largest cell that does not overshoot the time missing; at the slow
+# corner a delay gate adds 0.6 or 0.3 ns and a small buffer about 0.1 ns.
 proc delay_master { missing } {
-  if {$missing > 0.5} { return sg13g2_dlygate4sd3_1 }
-  if {$missing > 0.25} { return sg13g2_dlygate4sd1_1 }
-  return sg13g2_buf_2
+  if {$missing > 0.65} { return sg13g2_dlygate4sd3_1 }
+  if {$missing > 0.35} { return sg13g2_dlygate4sd1_1 }
+  return sg13g2_buf_1
 }
 
 # ==========================================================================
@@ -153,7 +154,7 @@ while {1} {
   set moved 0
   dict for {group time} $arrival {
     set gap [expr {$target - $time}]
-    if {$gap < 0.05 || $added >= $most_delays} { continue }
+    if {$gap < 0.07 || $added >= $most_delays} { continue }
     set names {}
     foreach head [dict get $heads $group] {
       lappend names [delay_before $head [delay_master $gap]]

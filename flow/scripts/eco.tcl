@@ -5,32 +5,40 @@
 # each corner as sign-off scales them, and repairs what misses: setup and
 # hold below their margins, slew and capacitance limits. Changed nets are
 # routed again incrementally. With nothing missing, the database is left
-# as it is and no new one is written.
+# as it is and no new one is written. The flow's repairs see only the
+# functional constraints with scan_en free, so the shift mode, whose port
+# budgets count against the core clock, gets a session of its own.
 
+# One mode a session: ECO_SDC gives its constraints, ECO_INPUT the
+# database, and a repaired database goes to 5_4_eco.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_pre_eco.odb 5_route.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+source $::env(LAYER_PARASITICS_FILE)
 
+set mode         $::env(ECO_MODE)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 set max_rounds   2
-set summary      [open $::env(WORK_HOME)/5_4_eco_summary.txt w]
+set summary      [open $::env(WORK_HOME)/5_4_eco_summary_$mode.txt w]
 set corner_spef  [file normalize [file dirname [info script]]/../../scripts/corner_spef.sh]
 
 # The port budgets count from the mean arrival of the routed tree.
 set ::clock_tree_built 1
-read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
+read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
 # ==========================================================================
 # Timing on extracted parasitics
 # ==========================================================================
 proc extract_corners { tag } {
-  set nominal $::env(OBJECTS_DIR)/eco_$tag.spef
+  set nominal $::env(OBJECTS_DIR)/eco_${::mode}_$tag.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $nominal
-  exec $::corner_spef $nominal $::env(OBJECTS_DIR)/eco_$tag
+  exec $::corner_spef $nominal $::env(OBJECTS_DIR)/eco_${::mode}_$tag
   foreach scene [sta::scenes] {
-    read_spef -corner [$scene name] $::env(OBJECTS_DIR)/eco_${tag}_[$scene name].spef
+    read_spef -corner [$scene name] $::env(OBJECTS_DIR)/eco_${::mode}_${tag}_[$scene name].spef
   }
 }
 
@@ -98,11 +106,11 @@ proc touched_nets { before } {
 # ==========================================================================
 # Repair rounds
 # ==========================================================================
-note "ECO on [[ord::get_db_block] getName]: setup margin $setup_margin ns, hold margin $hold_margin ns"
+note "ECO on [[ord::get_db_block] getName] in mode $mode: setup margin $setup_margin ns, hold margin $hold_margin ns"
 extract_corners before
 set state [report_state before]
-report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/5_4_eco_before.rpt
-report_checks -path_delay max -group_path_count 5 -format end >> $::env(REPORTS_DIR)/5_4_eco_before.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/5_4_eco_${mode}_before.rpt
+report_checks -path_delay max -group_path_count 5 -format end >> $::env(REPORTS_DIR)/5_4_eco_${mode}_before.rpt
 
 set round 0
 while { [misses $state] && $round < $max_rounds } {
@@ -124,7 +132,7 @@ while { [misses $state] && $round < $max_rounds } {
     if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
 
@@ -135,8 +143,8 @@ while { [misses $state] && $round < $max_rounds } {
 if { $round == 0 } {
   note "nothing misses: the routed database is kept"
 } else {
-  report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/5_4_eco_after.rpt
-  report_checks -path_delay max -group_path_count 5 -format end >> $::env(REPORTS_DIR)/5_4_eco_after.rpt
+  report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/5_4_eco_${mode}_after.rpt
+  report_checks -path_delay max -group_path_count 5 -format end >> $::env(REPORTS_DIR)/5_4_eco_${mode}_after.rpt
   write_db $::env(RESULTS_DIR)/5_4_eco.odb
 }
 close $summary

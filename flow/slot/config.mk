@@ -102,5 +102,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # --------------------------------------------------------------------------
 # ECO on the routed layout
 # --------------------------------------------------------------------------
+# The ECO times each mode on the final extraction as sign-off scales it, and
+# reads hold up to 16 ps better than sign-off does (run 08), so it keeps
+# 0.03 ns of hold. The repairs before routing keep 0.1 ns, which the slot's
+# worst hold lost between global routing and extraction; what the top loses
+# beyond that, the ECO repairs.
 export ECO_SETUP_MARGIN = 0.0
-export ECO_HOLD_MARGIN  = 0.02
+export ECO_HOLD_MARGIN  = 0.03
