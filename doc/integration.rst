@@ -6,43 +6,136 @@
 Rocroi-DCSS integration notes
 ==============================
 
-1 Deliverables
-==============
+1 Block and views
+=================
 
-The block is delivered as the views below, all built by ``make`` from this
-repository.
+Rocroi-DCSS is delivered as one hard block, ``dcss``, 3651.36 x 1825.74 um,
+which holds four copies of the hardened partition ``slot`` (1189.44 x
+876.96 um, three SRAM macros each). ``make views`` writes the views below
+from the final databases of both levels into ``build/views``, reads each
+one back and lists every file with its size, SHA-256 hash, source and
+commit in ``build/views/MANIFEST.tsv``. ``make signoff`` ends with it. In
+the table, LEVEL stands for ``slot`` and ``dcss``.
 
-=================================  ============================================================
-View                               Content
-=================================  ============================================================
-``slot`` GDS, LEF, Liberty         hardened partition, Liberty for the slow, typical and fast
-                                   corners, each written in a session of its own
-``dcss`` GDS, LEF, Liberty         the top with its four partitions
-netlists and SPEF                  final netlists of both levels, parasitics for each corner
-SDC                                ``constraints/``, one file for each level and mode
-PHY and PLL black boxes            ports and keep-out of the lane PHYs and their PLL
-=================================  ============================================================
+=================  ==================================  ============================================================
+View               Files                               How it is built
+=================  ==================================  ============================================================
+GDS                ``LEVEL.gds``                       the level's final merged GDS; the top's holds the four
+                                                       slots and the slot's its three SRAMs
+abstract           ``LEVEL.lef``                       ``slot``: the flow's abstract of the routed slot, with the
+                                                       outlines of its Metal5 and TopMetal1 supply shapes in place
+                                                       of a blockage of those layers, so that the top routes over
+                                                       it; ``dcss``: every layer in use closed over the die, then
+                                                       the PLL keep-out opened on every layer but TopMetal2
+                                                       (section 6)
+netlist            ``LEVEL.v``, ``LEVEL_pg.v``         the final database without the cells that have no signal
+                                                       pin (fill); antenna diodes stay, because they load their
+                                                       nets and the parasitics name their pins. ``_pg`` has the
+                                                       supply connections.
+parasitics         ``LEVEL_slow.spef``,                the flow's extraction of the final layout, its capacitance
+                   ``LEVEL_typ.spef``,                 scaled by 1.12, 1.00 and 0.88 as sign-off scales its slow
+                   ``LEVEL_fast.spef``                 and fast corners
+timing             ``LEVEL_slow.lib``,                 one session a corner, on that corner's SPEF and the
+                   ``LEVEL_typ.lib``,                  functional constraints without ``set_driving_cell``.
+                   ``LEVEL_fast.lib``                  ``slot``: the flow's abstract stage; ``dcss``: a timing
+                                                       model of the final database with propagated clocks, which
+                                                       holds the block's own trees and leaves the source latency
+                                                       to the chip
+constraints        ``LEVEL_func.sdc``,                 the mode's SDC from ``constraints/``, read with the built
+                   ``LEVEL_shift.sdc``                 tree and all three corners and written again by the timer,
+                                                       so that each port budget names its reference register
+                                                       (``-reference_pin``); the timer's list of library files and
+                                                       the library of each ``set_driving_cell`` are left out
+lane PHY and PLL   ``blackbox/lane_phy.v``,            section 4.1
+                   ``blackbox/lane_phy.lef``,
+                   ``blackbox/lane_phy_slow.lib``,
+                   ``_typ.lib``, ``_fast.lib``,
+                   and the same for ``lane_pll``
+manifest           ``MANIFEST.tsv``                    every file above with its level, kind, corner or mode,
+                                                       size, SHA-256 hash, source and commit (marked ``-dirty``
+                                                       when the work tree differs from it)
+=================  ==================================  ============================================================
+
+Each view is read back before the manifest is written. The GDS is checked
+against its parts (the SRAMs against the kit's GDS, the slots in the top
+against ``slot.gds``), each abstract is read and the top's keep-out checked,
+the timing views must be ordered from the slow to the fast corner, each netlist
+is read with its SPEF and timing view at every corner, and each SDC is read
+on the delivered files alone at every corner. A check session fails on any
+warning but one, which says that a case value on a slot's ``scan_en``
+cannot reach inside the slot's timing view. ``make views-check-fail`` shows
+each check failing on a spoiled input. Note that the SPEF views are the
+layout's own extraction. Sign-off extracts the layout again, and the
+figures of these notes come from its extraction.
 
 2 Clocks
 ========
 
 The lane clocks and the DAC's clock must be balanced at chip level to the
-block's insertion delay. The block's port budgets count from the mean
-clock arrival at its port registers, so the lane input delay of 0.5 to
-3.0 ns and the DAC output delay of 3.4 ns hold only when the PHYs' and the
-DAC's clocks arrive at that mean. The insertion delays that the chip must
-match are given in the README's results table, from the run named there.
+block's clock arrival. The block's port budgets count from the mean arrival
+of each clock at the top's own registers, and each budget in the delivered
+SDC names the register nearest that mean. The lane input delay of 0.5 to
+3.0 ns and the DAC output delay of 0 to 3.4 ns therefore hold only when the
+PHYs' and the DAC's clocks arrive at that mean. The AHB budgets of 0 to
+10 ns count from the mean arrival of ``hclk`` in the same way.
+
+The table gives each clock's arrivals from flat timing of the top with its
+four slots on sign-off's netlists and extraction (run 10). The
+mean is taken over the top's registers of the clock in functional mode,
+which hold every port register. The latest is the insertion delay over
+every register and SRAM clock pin, in either mode for ``core_clk``.
+
+=============  =========================  =========================  ===================  =============
+Clock          Slow corner: mean, latest  Fast corner: mean, latest  Source               Limit, latest
+=============  =========================  =========================  ===================  =============
+``core_clk``   2.28, 2.49 ns              0.99, 1.15 ns              flat timing, run 10  5.1 ns
+``lane0_clk``  1.07, 1.12 ns              0.45, 0.47 ns              flat timing, run 10  2.7 ns
+``lane1_clk``  1.13, 1.17 ns              0.48, 0.50 ns              flat timing, run 10  2.7 ns
+``lane2_clk``  1.14, 1.18 ns              0.49, 0.50 ns              flat timing, run 10  2.7 ns
+``lane3_clk``  1.05, 1.09 ns              0.44, 0.46 ns              flat timing, run 10  2.7 ns
+``hclk``       0.86, 0.86 ns              0.36, 0.36 ns              flat timing, run 10  none
+=============  =========================  =========================  ===================  =============
+
+Inside the block the core clock runs from its pin on the south edge up a
+fixed trunk and an H-tree to the four slots and to two taps for the top's
+own registers, as the specification gives in section 9.1.
 
 In scan shift mode the chip drives ``core_clk`` at 25 MHz and holds
-``test_mode`` and ``scan_en`` at 1. The lane clocks and ``hclk`` are then
-not used.
+``test_mode`` and ``scan_en`` at 1 (section 8). The lane clocks and
+``hclk`` are then not used.
 
 3 Resets
 ========
 
-``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
-requires; the block does not synchronize it. ``core_rst_n`` and
-``laneN_rst_n`` may be released at any time.
+The block has one reset for each clock domain. Every reset is asserted
+asynchronously and acts on its own domain alone. The table gives the rules
+for its release.
+
+=================  ======================================  ==========================================================
+Reset              Domain                                  Release
+=================  ======================================  ==========================================================
+``core_rst_n``     ``core_clk``: the core domain, the      at any time, through a two-stage synchronizer on
+                   register file, every slot and the read  ``core_clk``. The core signals that it is ready 6 core
+                   sides of the lane buffers               cycles after the synchronizer releases. A transfer that
+                                                           starts
+                                                           within 4 ``hclk`` cycles after the release ends with
+                                                           ERROR, and one that starts 8 or more cycles after it is
+                                                           served.
+``laneN_rst_n``    ``laneN_clk``: lane N's buffer write    at any time, through a two-stage synchronizer on
+                   side, and its read state on             ``laneN_clk`` for the write side and another on
+                   ``core_clk``                            ``core_clk`` for the read state. An enabled lane then
+                                                           tracks its fill and joins the lanes that are up.
+``hresetn``        ``hclk``: the AHB subordinate and the   synchronously to ``hclk``, as AHB-Lite requires, within
+                   ``hclk`` side of the register bridge    the AHB input budget (0 to 10 ns); the block does not
+                                                           synchronize it. A transfer in the first ``hclk`` cycle
+                                                           after the release is served.
+=================  ======================================  ==========================================================
+
+A core reset leaves every register at its reset value, so software must
+enable the lanes and slots again. It does not affect the lane write sides,
+and ``hresetn`` affects neither the register file nor the data path. In
+scan shift mode the reset synchronizers pass their ports through, and the
+reset ports are timed as inputs of the test clock (section 8).
 
 4 Lane PHYs
 ===========
@@ -65,10 +158,12 @@ can be placed, routed and timed round the block before their own views
 exist. Each has a Verilog module in ``blackbox/``, a LEF view and a Liberty
 view for each of the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C) corners. ``make blackbox-views`` writes the LEF and Liberty
-views into ``build/views/blackbox`` with ``scripts/blackbox_views.py``. The
-generator takes the units, thresholds and operating conditions of each
-corner from the kit's standard-cell Liberty, and the PLL's outline from the
-top's die and core areas in its flow settings.
+views into ``build/views/blackbox`` with ``scripts/blackbox_views.py``.
+``make views`` does the same, copies the Verilog modules beside them and
+checks the PLL against the top's delivered abstract. The generator takes
+the units, thresholds and operating conditions of each corner from the
+kit's standard-cell Liberty, and the PLL's outline from the top's die and
+core areas in its flow settings.
 
 Four instances of ``lane_phy``, ``u_lane_phy0`` to ``u_lane_phy3``, drive the
 block's lane ports. The table below gives the ports of the PHY of lane N.
@@ -126,10 +221,8 @@ View          Size (um)          Place
                                  orientation N, clock pins on its west edge
 ============  =================  ===============================================
 
-The keep-out of section 6 spans 0 to 365.28 um across and 729.54 to
-1096.20 um up, which is the square of a fifth of the die height widened to
-the next site and row. The PLL lies on the die edge and keeps one row
-(3.78 um) from the top's cells on the north and south and eight sites
+The PLL lies in the keep-out of section 6, on the die edge, and keeps one
+row (3.78 um) from the top's cells on the north and south and eight sites
 (3.84 um) on the east, so that its own shapes keep their spacing. Note that
 the top's cells in the rows along the keep-out reach 0.22 um into it with
 their Metal1 rails. The PLL's six VDD and six VSS pins lie under the top's
@@ -141,10 +234,8 @@ VDD 30 um above).
 ``scripts/check_keepout.py``. It passes when the PLL's outline lies inside
 the keep-out, no obstruction, pin or shape of the top other than its
 TopMetal2 supply overlaps the PLL, and each PLL supply pin lies under a top
-strap of its own net. The top's abstract must therefore leave the keep-out
-open on every layer but for the TopMetal2 straps. ``make check-keepout-fail``
-shows the check failing on the PLL moved one site (0.48 um) west, off the
-die edge.
+strap of its own net. ``make check-keepout-fail`` shows the check failing
+on the PLL moved one site (0.48 um) west, off the die edge.
 
 5 Software
 ==========
@@ -158,12 +249,141 @@ clears ``ENABLE`` first. After a lane is marked ``UNFIT``, software writes
 ``LANE_CTRL.REALIGN``, which realigns all enabled lanes and interrupts every
 slot's input for up to one window and one frame.
 
-6 Floorplan at chip level
-=========================
+6 Floorplan and keep-out
+========================
 
-The lane PHYs' PLL sits in the square keep-out centred on the block's west
-edge, which holds no cells and no routing other than TopMetal2 power. The
-lane ports lie on the west edge, lanes 0 and 1 above the keep-out and lanes
-2 and 3 below it. The DAC ports lie on the east edge, the AHB-Lite ports on
-the north edge, and ``core_clk`` and the test ports on the south edge. The
-block's supply grid is on TopMetal1 and TopMetal2.
+The lane ports lie on the west edge, lanes 0 and 1 above the keep-out and
+lanes 2 and 3 below it. The DAC ports lie on the east edge, the AHB-Lite
+ports on the north edge, and ``core_clk`` and the test ports on the south
+edge. The lane PHYs' PLL sits in a square keep-out on the block's west
+edge, whose rules are given below.
+
+=====================  ==============================================================
+Rule                   Value
+=====================  ==============================================================
+place and size         a square of a fifth of the die height (1825.74 / 5 =
+                       365.15 um), centred on the west edge and widened to the
+                       next site and row: 0 to 365.28 um across, 729.54 to
+                       1096.20 um up
+cells                  none
+routing                none on Metal1 to TopMetal1; the top's TopMetal2 supply
+                       straps cross it
+top's abstract         open on every layer but TopMetal2, stopping 0.5 um short
+                       of the square's inner sides, since the rails and wells of
+                       the rows beside it reach into it; TopMetal2 closed but
+                       for the supply pins that cross it
+contents               the PLL black box, ``lane_pll`` (section 4.1), checked by
+                       ``make check-keepout``
+=====================  ==============================================================
+
+7 Power
+=======
+
+7.1 Supply pins and layers
+--------------------------
+
+The chip feeds the block at the top's TopMetal2 pins alone. The slots are
+joined inside the block, from the TopMetal2 straps above their TopMetal1
+pins. The table gives the supply pins and grid of each level.
+
+=========  ==========================================  ===================================================
+Level      Supply pins (VDD, VSS)                      Grid
+=========  ==========================================  ===================================================
+``dcss``   TopMetal2 straps, 6.0 um wide at a 60 um    Metal1 rails; TopMetal1 straps 4.0 um wide at a
+           pitch, over the whole die and the           75.6 um pitch; TopMetal2 straps. Sign-off fed
+           keep-out                                    90 TopMetal2 pin shapes of each rail in run 07.
+``slot``   TopMetal1 straps, 4.0 um wide at a 37.8 um  Metal1 rails; TopMetal1 straps; Metal5 straps 2.0 um
+           pitch                                       wide at a 15 um pitch over the SRAMs, joined to
+                                                       their Metal4 supply pins. Sign-off fed 31
+                                                       TopMetal1 pin shapes of each rail in run 06.
+=========  ==========================================  ===================================================
+
+7.2 IR drop
+-----------
+
+The specification limits the static IR drop to 3% per rail and shares it
+as 1.5% in the partition and 1.5% in the top, because the drops of the two
+levels add (specification, section 9.3). Sign-off computes each level with
+ideal supplies at that level's own pins, so the top's figure counts from
+its TopMetal2 pins and a cell in a slot sees the sum of both. The table
+gives the results.
+
+==================================  ==========  =====================  ==============================
+Level                               Limit       Measured (%)           Source
+==================================  ==========  =====================  ==============================
+``slot``, from its TopMetal1 pins   1.5%        0.022                  sign-off, run 10
+``dcss``, from its TopMetal2 pins   1.5%        0.157                  sign-off, run 10
+==================================  ==========  =====================  ==============================
+
+The whole 3% is shared inside the block, counted from its TopMetal2 pins,
+and the specification gives no part of it to the chip's grid. The chip's
+own drop to the block's pins therefore adds to these figures and must be
+held to what the chip's specification allows.
+
+8 Scan test
+===========
+
+The block has 24 scan chains, stitched during placement by clock domain,
+each of at most 1,000 flops and none ending on the first stage of a
+synchronizer. Each slot's four chains run between its own ``scan_in[0]`` to
+``scan_in[3]`` and ``scan_out[0]`` to ``scan_out[3]``, which reach the top's
+scan ports directly. The table gives the chains at the top's ports.
+
+=====================  ====================================  ==================  ====================
+``scan_in`` and        Chains                                Functional clock    Flops
+``scan_out`` bits
+=====================  ====================================  ==================  ====================
+0 to 15                slot s on bits 4s to 4s + 3           ``core_clk``        487, 487, 487, 486
+                                                                                 in each slot
+16 to 19               write sides of lanes 0 to 3           ``lane0_clk`` to    412 each
+                                                             ``lane3_clk``
+20                     AHB subordinate and the ``hclk``      ``hclk``            89
+                       side of the bridge
+21 to 23               the top's core-clock flops            ``core_clk``        318, 318, 316
+=====================  ====================================  ==================  ====================
+
+The chains hold 1,947 flops in each slot and 2,689 in the top, 10,477 in
+all. ``make check-scan-slot`` and ``make check-scan-dcss`` trace every chain
+in the final database, and ``make scan-sim`` shifts through them in the
+final netlist (verification plan, section 5). The table gives the top's
+shift mode settings. The slot's constraints set the same clock, controls
+and budgets on its own ports.
+
+=====================  ==============================================================
+Setting                Value
+=====================  ==============================================================
+``test_mode``,         1 (both 0 in functional mode)
+``scan_en``
+``core_clk``           40 ns (25 MHz), the only clock; the test clock multiplexers
+                       drive the lane and ``hclk`` trees from it
+clock uncertainty      0.20 ns for setup, 0.05 ns for hold
+inputs                 0 to 10 ns after the core clock's mean arrival, a quarter of
+                       the cycle, on every input: ``scan_in``, the reset ports and
+                       the lane and AHB ports
+outputs                0 to 10 ns on every output
+drive and load         ``sg13g2_buf_4``, 10 fF
+reset synchronizers    pass their ports through
+clock gates            open
+=====================  ==============================================================
+
+9 Lane crossing results
+=======================
+
+The lane alignment relies on each Gray write pointer reaching its
+synchronizer within B_p = 6.0 ns, with at most 1.5 ns between its bits
+(specification, sections 5.2 and 7). The table gives flat timing's worst
+bit of the worst lane in functional mode, on sign-off's extraction.
+
+==================================  ==========  =========================  =========================  ================================
+Figure                              Limit       Slow corner                Fast corner                Source
+==================================  ==========  =========================  =========================  ================================
+Gray pointer delay, launch clock    6.0 ns      0.40 ns                    0.16 ns                    flat timing, run 10
+pin to synchronizer D
+Gray pointer spread over the five   1.5 ns      0.09 ns                    0.03 ns                    flat timing, run 10
+bits' arrivals
+==================================  ==========  =========================  =========================  ================================
+
+Every testbench run checks that ``SLIP`` and ``UNFIT`` are clear at the end
+of each section (verification plan, section 4). Sign-off's runs of the
+testbench, in RTL simulation without delays, gave no slipped word
+(run 10).

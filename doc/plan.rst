@@ -149,7 +149,7 @@ W - 16. With a_0[n] = wrap_W(m[n] 2^G(R)) and B_0 = 0:
       c[i] = sat16(rnd(s_N[i], W - 16 - B_2N))
 
 for I and Q alike. The following table gives B_j for each N that the design
-accepts. The planned order is N = 5.
+accepts. The order is set to N = 3 (section 10).
 
 ===  ====  ====================================================
 N    W     B_1 .. B_2N, B_(2N+1)
@@ -385,9 +385,10 @@ height                          1,028,100 / 1179.84 = 871 um, 869.40 um
 die                             1189.44 x 876.96 um
 ==============================  ================================================
 
-Signals route on Metal1 to Metal5. The grid uses Metal5 and TopMetal1, with
-Metal5 straps crossing the SRAMs' Metal4 supply pins, and the partition's
-supply pins lie on TopMetal1.
+Signals route on Metal2 to Metal4, so that the top can route its spine nets
+over the partition on Metal5 and TopMetal1 (run 03). The grid uses Metal5
+and TopMetal1, with Metal5 straps crossing the SRAMs' Metal4 supply pins,
+and the partition's supply pins lie on TopMetal1.
 
 8.2 Top
 -------
@@ -418,23 +419,63 @@ east region                     429.60 um
 The top's own cells (8,000 with buffers, 184,000 um2) take about 10% of the
 core left beside the partitions, so they are placed at a density of 0.5
 near their pins. Over the keep-out the top has no cells and no routing
-other than TopMetal2 power. The top routes signals on Metal1 to TopMetal1,
+other than TopMetal2 power. The top routes signals on Metal2 to TopMetal1,
 with its grid on TopMetal1 and TopMetal2 and the partitions joined from
 TopMetal2.
 
 9 Clock, power and scan
 =======================
 
-The core clock enters at the south edge below the channel between the two
-partition columns. Its tree runs to the four partition clock pins and the
-top's core-domain regions; inside each partition a tree feeds the flops and
-the SRAM clock pins. The insertion delay must be at most 5.1 ns and the
-skew at most 0.8 ns over partition and top registers together, measured
-from flat timing. Each lane clock tree is local to its write side, with at
-most 2.7 ns of insertion and 0.5 ns of skew.
+9.1 Core clock
+--------------
+
+The core clock enters at a pin on the south edge, at the middle of the
+channel between the two partition columns. Its trunk is placed before the
+clock tree is built, from fixed buffers (``sg13g2_buf_16``) at most 450 um
+apart, and stays as placed. Each slot's ``core_clk`` pin is fixed on its
+north edge at the east end of its port span, nearest the channel. The place
+is the same in every copy and the north row is only mirrored in y, so the
+four slot clock pins stand at the corners of a rectangle round the spine,
+with an H-tree centred between them. The parts of the trunk are listed below.
+
+==================  ==================================================  ======================================
+Part                Route                                               Drives
+==================  ==================================================  ======================================
+root and trunk      from the south pin up the channel to the spine      the hub
+hub                 along the spine to the centre of the H-tree         the west and east branches
+branch (x2)         along the spine from the centre to a column of      one buffer for the column's two slot
+                    slot clock pins                                     clock pins, and the tap of its side
+tap (x2)            along the spine from the branch's end to just       the trees of the top's core-clock
+                    beyond the slot column, west and east               registers on its side of the centre
+==================  ==================================================  ======================================
+
+The clock tree tool then builds the trees of the top's core-clock registers
+below the two taps. Inside each partition a tree of its own feeds the flops
+and the SRAM clock pins. After the tree is built, delay cells are placed
+ahead of the slot branches' buffers and ahead of the last buffer of each
+tap, and fixed, until the three arrivals meet the latest of them within
+0.07 ns at the slow corner. The slot branches count with the mean arrival
+at the slot clock pins plus the slot's own tree, from the slot's slow timing
+view, and each tap with the middle of the arrivals at its registers. At
+most 40 delay cells are added. The insertion delay must be at most 5.1 ns
+and the skew at most 0.8 ns over partition and top registers together,
+measured from flat timing.
+
+9.2 Lane and fabric clocks
+--------------------------
+
+Each lane clock tree is local to its write side, with at most 2.7 ns of
+insertion and 0.5 ns of skew. In shift mode the test clock multiplexers
+drive the lane and ``hclk`` trees from ``core_clk``.
+
+9.3 Power
+---------
 
 The static IR drop limit of 3% per rail is shared as 1.5% in the partition
 and 1.5% in the top, because the drops of the two levels add.
+
+9.4 Scan
+--------
 
 Scan chains hold at most 1,000 flops and never mix clock domains. Each
 partition has 4 chains whose ends reach top scan ports directly. The top
@@ -446,11 +487,52 @@ multiplexers are wrapper modules.
 10 Sizing
 =========
 
-The CIC order N per rail sets the slot's size most. The first synthesis
-gave 22,307, 24,225, 26,308 and 28,893 logic cells per slot at N = 3 to 6,
-against the plan's 18,000, so N = 3 was set, which comes nearest both the
-per-slot and the total target (run 01). Throughput
-does not depend on N; the alias rejection at the channel edge does.
+The slot's size is set by its twelve multipliers: four in each complex
+mixer and one complex-by-real multiply-accumulate, two multipliers, in each
+channel filter. They take about 11,000 cells at every CIC order, and only
+the CIC filters grow with N, by about 2,000 cells a step (run 01). The
+table gives the logic cells of one slot by module, without buffers and tie
+cells. The first synthesis counted the modules at N = 5. At N = 3, the
+smallest order that the design accepts, the CIC filters are two steps
+smaller, and the other modules are unchanged.
+
+=====================================  ===========  ===========
+Module                                 N = 5        N = 3
+=====================================  ===========  ===========
+down mixer, 4 multipliers              3,100        3,100
+up mixer, 4 multipliers                4,400        4,400
+decimating filter, 2 multipliers       2,900        2,900
+interpolating filter, 2 multipliers    3,300        3,300
+two oscillators                        3,000        3,000
+CIC decimator and interpolator         9,400        about 5,400
+other logic, by difference             about 200    about 200
+slot, synthesized                      26,308       22,307
+=====================================  ===========  ===========
+
+No order reaches the first estimate of 18,000 cells per slot, so N = 3 is
+set, which gives the smallest block. Throughput does not depend on N; the
+alias rejection at the channel edge does (17.0 dB at R = 2 and 65.6 dB at
+R = 16 with N = 3, run 01).
+
+The placed slot has about a fifth more cells than its logic, from the
+buffers and tie cells of synthesis, timing repair, the clock tree and hold
+repair. The placed top has about twice as many, because its long spine nets
+are buffered in the channels and the spine (run 02) and it holds the core
+clock trunk, the lane and ``hclk`` trees and the trees of its own
+core-clock registers. The planned sizes below follow the cells at each
+stage of the first full layout at N = 3 (run 04).
+
+==============  ===========  ===========  ===========  ===========  ================
+Level           Synthesis    Placement    Clock tree   Routed       Planned
+==============  ===========  ===========  ===========  ===========  ================
+slot            22,307       24,925       26,548       27,109       about 27,000
+top             7,618        11,769       14,746       15,121       about 15,000
+four slots      96,846                                 123,557      about 123,000
+and top
+==============  ===========  ===========  ===========  ===========  ================
+
+The synthesis column counts logic cells alone, the others every placed
+cell but fill.
 
 11 Verification and sign-off
 ============================

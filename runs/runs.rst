@@ -28,4 +28,9 @@ Run    Level and commit            Stage        WNS       TNS        Hold      O
 05     slot, earlier build         sign-off     +0.75     0          -0.003    0         --     1.04         05_slot_signoff.rst
 06     slot, 38ad434               sign-off     +0.752    0          +0.058    0         0      1.04         06_slot_signoff.rst
 07     dcss, 38ad434               sign-off     +0.640    0          +0.017    0         0      6.67         07_dcss_signoff.rst
+08     slot, 09b4fdd               ECO          +0.586    0          +0.070    0         --     1.04         08_corner_parasitics_eco.rst
+08     dcss, 09b4fdd               ECO          +0.424    0          +0.044    0         --     6.67         08_corner_parasitics_eco.rst
+09     dcss, 09b4fdd               routed       +0.424    0          +0.044    0         --     6.67         09_core_clock_trunk.rst
+10     slot, 09b4fdd               sign-off     +0.577    0          +0.067    0         0      1.04         10_clean_signoff.rst
+10     dcss, 09b4fdd               sign-off     +0.499    0          +0.058    0         0      6.67         10_clean_signoff.rst
 =====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  ============================

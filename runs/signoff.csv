@@ -4,33 +4,33 @@ dcss,bench_lane_latency_cycles,2.263
 dcss,bench_output_rate,1
 dcss,bench_workload_end_ns,77687
 dcss,bench_workload_start_ns,39093
-dcss,cell_area_um2,291981
+dcss,cell_area_um2,272810
 dcss,core_area_um2,6.54727e+06
 dcss,die_area_um2,6.66643e+06
 dcss,excepted_endpoints,1818
 dcss,exceptions,18
-dcss,hold_slack_ns,0.016789
+dcss,hold_slack_ns,0.058025
 dcss,max_delays_ns,6
 dcss,period_ns,7.5
-dcss,power_mw,103.948
-dcss,setup_slack_ns,0.639912
+dcss,power_mw,104.97
+dcss,setup_slack_ns,0.498584
 dcss,synth_cells,8043
 dcss,timed_endpoints,14165
-dcss,wire_length_um,2.89871e+06
+dcss,wire_length_um,2.89909e+06
 slot,bench_cycles,10437
 slot,bench_lane_latency_cycles,2.263
 slot,bench_output_rate,1
 slot,bench_workload_end_ns,77687
 slot,bench_workload_start_ns,39093
-slot,cell_area_um2,358212
+slot,cell_area_um2,356727
 slot,core_area_um2,1.02575e+06
 slot,die_area_um2,1.04309e+06
 slot,excepted_endpoints,0
 slot,exceptions,4
-slot,hold_slack_ns,0.058186
+slot,hold_slack_ns,0.067322
 slot,period_ns,7.5
-slot,power_mw,22.2692
-slot,setup_slack_ns,0.75183
+slot,power_mw,22.4234
+slot,setup_slack_ns,0.576751
 slot,synth_cells,22953
 slot,timed_endpoints,8438
-slot,wire_length_um,960468
+slot,wire_length_um,978415
