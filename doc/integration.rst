@@ -315,10 +315,10 @@ Level                               Limit       Measured (%)           Source
 ``dcss``, from its TopMetal2 pins   1.5%        0.157                  sign-off, run 10
 ==================================  ==========  =====================  ==============================
 
-The whole 3% is shared inside the block, counted from its TopMetal2 pins,
-and the specification gives no part of it to the chip's grid. The chip's
-own drop to the block's pins therefore adds to these figures and must be
-held to what the chip's specification allows.
+The chip's own drop to the block's TopMetal2 pins adds to these figures.
+The hand-off leaves the chip 1.5% per rail, counted at the block's supply
+pins. With it, a cell in a slot sees at most 1.5% + 0.157% + 0.022% =
+1.68% per rail (run 10), within the specification's 3%.
 
 8 Scan test
 ===========

@@ -33,4 +33,6 @@ Run    Level and commit            Stage        WNS       TNS        Hold      O
 09     dcss, 09b4fdd               routed       +0.424    0          +0.044    0         --     6.67         09_core_clock_trunk.rst
 10     slot, 09b4fdd               sign-off     +0.577    0          +0.067    0         0      1.04         10_clean_signoff.rst
 10     dcss, 09b4fdd               sign-off     +0.499    0          +0.058    0         0      6.67         10_clean_signoff.rst
+11     slot, 816fd23               release      +0.577    0          +0.067    0         0      1.04         11_release.rst
+11     dcss, 816fd23               release      +0.499    0          +0.058    0         0      6.67         11_release.rst
 =====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  ============================
