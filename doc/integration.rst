@@ -65,8 +65,11 @@ on the delivered files alone at every corner. A check session fails on any
 warning but one, which says that a case value on a slot's ``scan_en``
 cannot reach inside the slot's timing view. ``make views-check-fail`` shows
 each check failing on a spoiled input. Note that the SPEF views are the
-layout's own extraction. Sign-off extracts the layout again, and the
-figures of these notes come from its extraction.
+layout's own extraction, with the same rules, cut resistance and corner
+scaling as sign-off's. Sign-off extracts the layout again, and the figures
+of these notes come from its extraction. In run 10 the views' total wire
+capacitance was 4% above sign-off's at each corner (slot, fast corner:
+135.8 against 130.5 pF); the cause was not found.
 
 2 Clocks
 ========
