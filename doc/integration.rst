@@ -14,8 +14,10 @@ which holds four copies of the hardened partition ``slot`` (1189.44 x
 876.96 um, three SRAM macros each). ``make views`` writes the views below
 from the final databases of both levels into ``build/views``, reads each
 one back and lists every file with its size, SHA-256 hash, source and
-commit in ``build/views/MANIFEST.tsv``. ``make signoff`` ends with it. In
-the table, LEVEL stands for ``slot`` and ``dcss``.
+commit in ``build/views/MANIFEST.tsv``. ``make signoff`` ends with it. The
+top's views can also be built from another layout and sign-off run of the
+top, such as one changed by an ECO, and keep the file names below. In the
+table, LEVEL stands for ``slot`` and ``dcss``.
 
 =================  ==================================  ============================================================
 View               Files                               How it is built
@@ -32,15 +34,16 @@ netlist            ``LEVEL.v``, ``LEVEL_pg.v``         the final database withou
                                                        pin (fill); antenna diodes stay, because they load their
                                                        nets and the parasitics name their pins. ``_pg`` has the
                                                        supply connections.
-parasitics         ``LEVEL_slow.spef``,                the flow's extraction of the final layout, its capacitance
-                   ``LEVEL_typ.spef``,                 scaled by 1.12, 1.00 and 0.88 as sign-off scales its slow
-                   ``LEVEL_fast.spef``                 and fast corners
-timing             ``LEVEL_slow.lib``,                 one session a corner, on that corner's SPEF and the
-                   ``LEVEL_typ.lib``,                  functional constraints without ``set_driving_cell``.
-                   ``LEVEL_fast.lib``                  ``slot``: the flow's abstract stage; ``dcss``: a timing
-                                                       model of the final database with propagated clocks, which
-                                                       holds the block's own trees and leaves the source latency
-                                                       to the chip
+parasitics         ``LEVEL_slow.spef``,                sign-off's own extraction of each corner, unchanged, from
+                   ``LEVEL_typ.spef``,                 the sign-off run of the level that the manifest names
+                   ``LEVEL_fast.spef``
+timing             ``LEVEL_slow.lib``,                 a timing model of the final database with propagated
+                   ``LEVEL_typ.lib``,                  clocks, which holds the block's own trees and leaves the
+                   ``LEVEL_fast.lib``                  source latency to the chip. One session a corner, on that
+                                                       corner's SPEF view and the functional constraints without
+                                                       ``set_driving_cell``. The top's model is written on the
+                                                       slot's timing views from the slot's layout flow, which the
+                                                       top's sign-off run read.
 constraints        ``LEVEL_func.sdc``,                 the mode's SDC from ``constraints/``, read with the built
                    ``LEVEL_shift.sdc``                 tree and all three corners and written again by the timer,
                                                        so that each port budget names its reference register
@@ -53,7 +56,10 @@ lane PHY and PLL   ``blackbox/lane_phy.v``,            section 4.1
                    and the same for ``lane_pll``
 manifest           ``MANIFEST.tsv``                    every file above with its level, kind, corner or mode,
                                                        size, SHA-256 hash, source and commit (marked ``-dirty``
-                                                       when the work tree differs from it)
+                                                       when the work tree differs from it). For each SPEF and
+                                                       timing view it also gives the sign-off run of its
+                                                       parasitics: configuration, verdict, time and the hash of
+                                                       the run's report.
 =================  ==================================  ============================================================
 
 Each view is read back before the manifest is written. The GDS is checked
@@ -64,12 +70,15 @@ is read with its SPEF and timing view at every corner, and each SDC is read
 on the delivered files alone at every corner. A check session fails on any
 warning but one, which says that a case value on a slot's ``scan_en``
 cannot reach inside the slot's timing view. ``make views-check-fail`` shows
-each check failing on a spoiled input. Note that the SPEF views are the
-layout's own extraction, with the same rules, cut resistance and corner
-scaling as sign-off's. Sign-off extracts the layout again, and the figures
-of these notes come from its extraction. In run 10 the views' total wire
-capacitance was 4% above sign-off's at each corner (slot, fast corner:
-135.8 against 130.5 pF); the cause was not found.
+each check failing on a spoiled input.
+
+The SPEF views are sign-off's own extraction of each corner, copied byte
+for byte, so the chip is timed on the parasitics that the block was signed
+off with. The figures of these notes also come from sign-off's extraction.
+A view is taken only from a run whose verdict is PASS and which read the
+level's delivered DEF and GDS. A missing report, any other verdict or a
+changed layout stops the build. The layout flow's own extraction carries 4
+to 5% more wire capacitance and is not delivered.
 
 2 Clocks
 ========

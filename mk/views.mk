@@ -19,11 +19,29 @@ VIEWS_FILES = $(foreach level,$(VIEWS_LEVELS),$(level).gds $(level).lef $(level)
                 $(foreach corner,$(VIEWS_CORNERS),blackbox/$(box)_$(corner).lib))
 
 .PHONY: views do-views views-slot views-dcss views-check-slot views-check-dcss views-blackbox views-manifest \
-        views-check-fail
+        views-check-fail views-run-slot views-run-dcss
 
 # ==========================================================================
 # Inputs
 # ==========================================================================
+
+# Layout and sign-off run of each level
+# A level's views can come from another layout folder under $(BUILD) and
+# another sign-off run, e.g. dcss_VIEWS_BUILD=dcss_eco1
+# dcss_VIEWS_SIGNOFF=dcss_eco1; the delivered files keep the level's name.
+slot_VIEWS_BUILD   ?= slot
+slot_VIEWS_SIGNOFF ?= slot
+dcss_VIEWS_BUILD   ?= dcss
+dcss_VIEWS_SIGNOFF ?= dcss
+
+views_results = $(BUILD)/$($(1)_VIEWS_BUILD)/results
+views_run     = $(BUILD)/signoff/$($(1)_VIEWS_SIGNOFF)
+views_config  = signoff/$($(1)_VIEWS_SIGNOFF).toml
+
+# Sign-off's corner names
+VIEWS_SIGNOFF_CORNER_slow := slow_1p08V_125C
+VIEWS_SIGNOFF_CORNER_typ  := typ_1p20V_25C
+VIEWS_SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
 # Libraries by corner
 VIEWS_STD_LIB_slow = $(STD_SLOW_LIB)
@@ -35,11 +53,12 @@ slot_VIEWS_LIBS_typ  = $(VIEWS_STD_LIB_typ) $(SRAM_DIR)/lib/$(SRAM_2P)_typ_1p20V
                        $(SRAM_DIR)/lib/$(SRAM_1P)_typ_1p20V_25C.lib
 slot_VIEWS_LIBS_fast = $(VIEWS_STD_LIB_fast) $(slot_MACRO_FAST_LIBS)
 
-# The top's timing views are written on the slot's own, and read back on
-# the delivered copies.
-dcss_VIEWS_LIBS_slow = $(VIEWS_STD_LIB_slow) $(BUILD)/slot/results/slot_slow.lib
-dcss_VIEWS_LIBS_typ  = $(VIEWS_STD_LIB_typ) $(BUILD)/slot/results/slot_typ.lib
-dcss_VIEWS_LIBS_fast = $(VIEWS_STD_LIB_fast) $(BUILD)/slot/results/slot_fast.lib
+# The top's timing views are written on the slot's stage views, which the
+# top's sign-off run read, and read back on the delivered copies.
+dcss_VIEWS_SLOT_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(call views_results,slot)/slot_$(corner).lib)
+dcss_VIEWS_LIBS_slow = $(VIEWS_STD_LIB_slow) $(call views_results,slot)/slot_slow.lib
+dcss_VIEWS_LIBS_typ  = $(VIEWS_STD_LIB_typ) $(call views_results,slot)/slot_typ.lib
+dcss_VIEWS_LIBS_fast = $(VIEWS_STD_LIB_fast) $(call views_results,slot)/slot_fast.lib
 views_check_libs = $(if $(filter dcss,$(1)),$(VIEWS_STD_LIB_$(2)) $(VIEWS)/slot_$(2).lib,$(slot_VIEWS_LIBS_$(2)))
 
 slot_VIEWS_LEFS = $(TECH_LEF) $(SC_LEF) $(slot_MACRO_LEFS)
@@ -47,7 +66,7 @@ dcss_VIEWS_LEFS = $(TECH_LEF) $(SC_LEF) $(VIEWS)/slot.lef
 
 # Files by level and corner
 views_libs       = $($(1)_VIEWS_LIBS_$(2))
-views_spef       = $(BUILD)/$(1)/results/6_final_$(2).spef
+views_spef       = $(call views_run,$(1))/parasitics/$(VIEWS_SIGNOFF_CORNER_$(2)).spef
 views_check_spef = $(VIEWS)/$(1)_$(2).spef
 
 # Libraries and parasitics of every corner for a session
@@ -79,15 +98,22 @@ endef
 # $(1) level, $(2) view, $(3) source
 views_source = printf '%s\t%s\n' $(2) $(3) >> $(VIEWS_LOGS)/$(1)_sources.tsv
 
+# The same for a view that holds or was written on sign-off's parasitics,
+# with the run's configuration and report
+views_run_source = printf '%s\t%s\t%s\t%s\n' $(2) $(3) $(call views_config,$(1)) $(call views_run,$(1))/report.json \
+  >> $(VIEWS_LOGS)/$(1)_sources.tsv
+
 # ==========================================================================
 # Views
 # ==========================================================================
 
-views: slot dcss
+views: slot $(filter dcss,$(dcss_VIEWS_BUILD))
 	$(MAKE) --no-print-directory do-views
 
 do-views:
 	rm -rf $(VIEWS)
+	$(MAKE) --no-print-directory views-run-slot
+	$(MAKE) --no-print-directory views-run-dcss
 	$(MAKE) --no-print-directory views-slot
 	$(MAKE) --no-print-directory views-dcss
 	$(MAKE) --no-print-directory views-check-slot
@@ -108,25 +134,48 @@ views-blackbox:
 	  done; \
 	done
 
-# Netlists, parasitics and one SDC a mode, the same at both levels. Each
+# Sources of each level and its sign-off run
+# The run must have passed on the level's DEF and GDS as they are now, and
+# the top's on the slot's timing views that its views are written on.
+# Every file is looked for before a session starts.
+VIEWS_RESULTS := 6_final.odb 6_final.def 6_final.gds 6_final.sdc
+
+views-run-slot views-run-dcss: views-run-%:
+	for file in $(foreach name,$(VIEWS_RESULTS),$(call views_results,$*)/$(name)) \
+	    $(foreach corner,$(VIEWS_CORNERS),$(call views_spef,$*,$(corner))) $($*_VIEWS_SLOT_LIBS); do \
+	  [ -s $$file ] || { echo "views: $* has no $$file"; exit 1; }; \
+	done
+	python3 scripts/views_signoff.py $(call views_config,$*) $(call views_run,$*)/report.json \
+	  $(call views_results,$*)/6_final.def $(call views_results,$*)/6_final.gds $($*_VIEWS_SLOT_LIBS)
+
+# Netlists, sign-off's parasitics, timing views on them and one SDC a mode,
+# the same at both levels. Each timing view is a timing model of the final
+# database with propagated clocks, written one corner a session. Each
 # mode's SDC is read against the built tree and all three corners, so that
 # every budget is written against the register nearest the mean arrival.
 define views_level
 	mkdir -p $(VIEWS_LOGS)
 	rm -f $(VIEWS)/$(1).* $(VIEWS)/$(1)_* $(VIEWS_LOGS)/$(1)_sources.tsv
-	cp $(BUILD)/$(1)/results/6_final.gds $(VIEWS)/$(1).gds
-	$(call views_source,$(1),$(1).gds,$(BUILD)/$(1)/results/6_final.gds)
-	VIEWS_DB=$(BUILD)/$(1)/results/6_final.odb VIEWS_LEVEL=$(1) VIEWS_DIR=$(VIEWS) \
+	cp $(call views_results,$(1))/6_final.gds $(VIEWS)/$(1).gds
+	$(call views_source,$(1),$(1).gds,$(call views_results,$(1))/6_final.gds)
+	VIEWS_DB=$(call views_results,$(1))/6_final.odb VIEWS_LEVEL=$(1) VIEWS_DIR=$(VIEWS) \
 	  $(call views_session,$(1)_netlist,flow/scripts/views_netlist.tcl)
 	grep '^views_netlist' $(VIEWS_LOGS)/$(1)_netlist.log
-	$(call views_source,$(1),$(1).v,$(BUILD)/$(1)/results/6_final.odb)
-	$(call views_source,$(1),$(1)_pg.v,$(BUILD)/$(1)/results/6_final.odb)
+	$(call views_source,$(1),$(1).v,$(call views_results,$(1))/6_final.odb)
+	$(call views_source,$(1),$(1)_pg.v,$(call views_results,$(1))/6_final.odb)
+	$(foreach corner,$(VIEWS_CORNERS),
+	cp $(call views_spef,$(1),$(corner)) $(VIEWS)/$(1)_$(corner).spef
+	$(call views_run_source,$(1),$(1)_$(corner).spef,$(call views_spef,$(1),$(corner))))
+	grep -v '^set_driving_cell' $(call views_results,$(1))/6_final.sdc > $(VIEWS_LOGS)/$(1)_model.sdc
 	for corner in $(VIEWS_CORNERS); do \
-	  cp $(call views_spef,$(1),$$corner) $(VIEWS)/$(1)_$$corner.spef || exit 1; \
-	  $(call views_source,$(1),$(1)_$$corner.spef,$(call views_spef,$(1),$$corner)); \
+	  VIEWS_DB=$(call views_results,$(1))/6_final.odb VIEWS_CORNER=$$corner VIEWS_SDC=$(VIEWS_LOGS)/$(1)_model.sdc \
+	    VIEWS_LIBERTY=$(VIEWS)/$(1)_$$corner.lib $(call views_corner_env,$(1),views_libs,views_spef) \
+	    $(call views_session,$(1)_liberty_$$corner,flow/scripts/views_liberty.tcl); \
+	  grep '^\[WARNING' $(VIEWS_LOGS)/$(1)_liberty_$$corner.log; \
+	  $(call views_run_source,$(1),$(1)_$$corner.lib,$(call views_results,$(1))/6_final.odb); \
 	done
 	for mode in $(VIEWS_MODES); do \
-	  VIEWS_DB=$(BUILD)/$(1)/results/6_final.odb VIEWS_MODE_SDC=constraints/$(1)_$$mode.sdc \
+	  VIEWS_DB=$(call views_results,$(1))/6_final.odb VIEWS_MODE_SDC=constraints/$(1)_$$mode.sdc \
 	    VIEWS_OUT=$(VIEWS_LOGS)/$(1)_$$mode.sdc $(call views_corner_env,$(1),views_libs,views_spef) \
 	    $(call views_session,$(1)_sdc_$$mode,flow/scripts/views_sdc.tcl); \
 	  python3 scripts/views_sdc.py $(VIEWS_LOGS)/$(1)_$$mode.sdc > $(VIEWS)/$(1)_$$mode.sdc || exit 1; \
@@ -134,15 +183,13 @@ define views_level
 	done
 endef
 
-# The slot's abstract and timing views are its own stage's.
+# The slot's abstract is its own stage's. Its timing views are written as
+# the stage writes its own, on sign-off's parasitics instead of the
+# layout's.
 views-slot:
 	$(call views_level,slot)
-	cp $(BUILD)/slot/results/slot.lef $(VIEWS)/slot.lef
-	$(call views_source,slot,slot.lef,$(BUILD)/slot/results/slot.lef)
-	for corner in $(VIEWS_CORNERS); do \
-	  cp $(BUILD)/slot/results/slot_$$corner.lib $(VIEWS)/slot_$$corner.lib || exit 1; \
-	  $(call views_source,slot,slot_$$corner.lib,$(BUILD)/slot/results/slot_$$corner.lib); \
-	done
+	cp $(call views_results,slot)/slot.lef $(VIEWS)/slot.lef
+	$(call views_source,slot,slot.lef,$(call views_results,slot)/slot.lef)
 
 # The abstract closes every layer in use over the die, the PLL keep-out
 # too. The keep-out is opened again on each layer that the floorplan
@@ -153,20 +200,12 @@ VIEWS_KEEPOUT_MARGIN := 0.5
 
 views-dcss:
 	$(call views_level,dcss)
-	VIEWS_DB=$(BUILD)/dcss/results/6_final.odb VIEWS_ABSTRACT=$(VIEWS_LOGS)/dcss_abstract.lef \
+	VIEWS_DB=$(call views_results,dcss)/6_final.odb VIEWS_ABSTRACT=$(VIEWS_LOGS)/dcss_abstract.lef \
 	  VIEWS_KEEPOUT=$(VIEWS_LOGS)/dcss_keepout.txt \
 	  $(call views_session,dcss_abstract,flow/scripts/views_abstract.tcl)
 	python3 scripts/views_open_keepout.py $(VIEWS_LOGS)/dcss_abstract.lef $(VIEWS_LOGS)/dcss_keepout.txt \
 	  $(VIEWS_KEEPOUT_MARGIN) $(VIEWS_LOGS)/dcss_openings.txt > $(VIEWS)/dcss.lef
-	$(call views_source,dcss,dcss.lef,$(BUILD)/dcss/results/6_final.odb)
-	grep -v '^set_driving_cell' $(BUILD)/dcss/results/6_final.sdc > $(VIEWS_LOGS)/dcss_model.sdc
-	for corner in $(VIEWS_CORNERS); do \
-	  VIEWS_DB=$(BUILD)/dcss/results/6_final.odb VIEWS_CORNER=$$corner VIEWS_SDC=$(VIEWS_LOGS)/dcss_model.sdc \
-	    VIEWS_LIBERTY=$(VIEWS)/dcss_$$corner.lib $(call views_corner_env,dcss,views_libs,views_spef) \
-	    $(call views_session,dcss_liberty_$$corner,flow/scripts/views_liberty.tcl); \
-	  grep '^\[WARNING' $(VIEWS_LOGS)/dcss_liberty_$$corner.log; \
-	  $(call views_source,dcss,dcss_$$corner.lib,$(BUILD)/dcss/results/6_final.odb); \
-	done
+	$(call views_source,dcss,dcss.lef,$(call views_results,dcss)/6_final.odb)
 
 # ==========================================================================
 # Checks
@@ -222,14 +261,28 @@ views-manifest:
 # opened, on the slot's GDS said to hold two single-port SRAMs, on the slow view
 # given as the fast one, on the slot's netlist without its antenna diodes
 # under its SPEF, on the mode's own SDC, which sources the budget helper,
-# and on a manifest that misses a view.
+# on a manifest that misses a view, on the slot's sign-off run with its
+# verdict turned to FAIL and then without its report, and on a top whose
+# layout folder does not exist.
 views-check-fail:
 	! ( VIEWS_TECH_LEF=$(TECH_LEF) $(subst $(VIEWS)/dcss.lef,$(VIEWS_LOGS)/dcss_abstract.lef,$(dcss_VIEWS_LEF_CHECK)) \
 	  $(call views_check_session,fail_check_lef,flow/scripts/views_check_lef.tcl) )
 	! $(PYTHON_EXE) scripts/views_gds.py $(VIEWS)/slot.gds slot --count $(SRAM_1P)=2
 	! python3 scripts/views_check_liberty.py slot $(VIEWS)/slot_slow.lib $(VIEWS)/slot_typ.lib $(VIEWS)/slot_slow.lib
-	! ( VIEWS_LEFS="$(slot_VIEWS_LEFS)" VIEWS_NETLIST=$(BUILD)/slot/results/6_final.v VIEWS_CORNER=typ \
+	! ( VIEWS_LEFS="$(slot_VIEWS_LEFS)" VIEWS_NETLIST=$(call views_results,slot)/6_final.v VIEWS_CORNER=typ \
 	  VIEWS_LIBERTY=$(VIEWS)/slot_typ.lib $(call views_corner_env,slot,views_check_libs,views_check_spef) \
 	  $(call views_check_session,fail_check_parasitics,flow/scripts/views_check_parasitics.tcl) )
 	! python3 scripts/views_sdc.py constraints/slot_func.sdc > /dev/null
 	! python3 scripts/views_manifest.py $(VIEWS) $(VIEWS_LOGS)/sources.tsv $(VIEWS_FILES) slot_extra.lib > /dev/null
+	rm -rf $(VIEWS_LOGS)/fail_run
+	mkdir -p $(VIEWS_LOGS)/fail_run
+	ln -s $(abspath $(call views_run,slot))/parasitics $(VIEWS_LOGS)/fail_run/parasitics
+	sed 's/"verdict": "PASS"/"verdict": "FAIL"/' $(call views_run,slot)/report.json > $(VIEWS_LOGS)/fail_run/report.json
+	grep -q '"verdict": "FAIL"' $(VIEWS_LOGS)/fail_run/report.json
+	sed 's|$(call views_run,slot)/|$(VIEWS_LOGS)/fail_run/|g' $(VIEWS_LOGS)/sources.tsv > $(VIEWS_LOGS)/fail_sources.tsv
+	! python3 scripts/views_signoff.py $(call views_config,slot) $(VIEWS_LOGS)/fail_run/report.json \
+	  $(call views_results,slot)/6_final.def
+	! python3 scripts/views_manifest.py $(VIEWS) $(VIEWS_LOGS)/fail_sources.tsv $(VIEWS_FILES) > /dev/null
+	rm $(VIEWS_LOGS)/fail_run/report.json
+	! python3 scripts/views_manifest.py $(VIEWS) $(VIEWS_LOGS)/fail_sources.tsv $(VIEWS_FILES) > /dev/null
+	! $(MAKE) --no-print-directory views-run-dcss dcss_VIEWS_BUILD=dcss_absent dcss_VIEWS_SIGNOFF=dcss_absent

@@ -7,13 +7,19 @@
 Every FILE must stand in FOLDER and hold data, every file in FOLDER must be
 one of them, and SOURCES.tsv (file, source) must name where each came
 from. The commit is HEAD's, with -dirty when the work tree differs.
+
+A SPEF or Liberty view also names the sign-off configuration and report of
+the run whose parasitics it holds or was written on. That run must have
+ended in PASS with the level's delivered GDS among its inputs, and each
+SPEF view must be a copy of one in the run's parasitics folder.
 """
 
-import hashlib
 import os
 import re
 import subprocess
 import sys
+
+from views_signoff import RunError, file_hash, signoff_run
 
 folder, sources_file, *files = sys.argv[1:]
 
@@ -36,16 +42,21 @@ if status.strip():
     commit += '-dirty'
 
 sources = {}
+runs = {}
 for line in open(sources_file):
-    name, source = line.rstrip('\n').split('\t')
+    name, source, *run = line.rstrip('\n').split('\t')
     sources[name] = source
+    if run:
+        runs[name] = tuple(run)
 
 problems = []
 present = {name for name in os.listdir(folder) if os.path.isfile(os.path.join(folder, name))}
 for name in sorted(present - set(files) - {'MANIFEST.tsv'}):
     problems.append(f'{name} is not a view')
 
-rows = ['file\tlevel\tkind\tcorner_or_mode\tbytes\tsha256\tsource\tcommit']
+rows = ['file\tlevel\tkind\tcorner_or_mode\tbytes\tsha256\tsource\tcommit'
+        '\tsignoff_config\tsignoff_verdict\tsignoff_time\tsignoff_report_sha256']
+checked = {}
 for name in files:
     path = os.path.join(folder, name)
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
@@ -62,12 +73,38 @@ for name in files:
         problems.append(f'{name} is of no known kind')
         continue
     setting = match.group(2) if match.lastindex == 2 else '-'
-    digest = hashlib.sha256()
-    with open(path, 'rb') as stream:
-        for block in iter(lambda: stream.read(1 << 20), b''):
-            digest.update(block)
-    rows.append('\t'.join([name, match.group(1), kind, setting, str(os.path.getsize(path)),
-                           digest.hexdigest(), sources[name], commit]))
+    level = match.group(1)
+    digest = file_hash(path)
+
+    # Sign-off run of the parasitics
+    run = ['-'] * 4
+    if kind == 'spef' and name not in runs:
+        problems.append(f'{name} names no sign-off run')
+        continue
+    if name in runs:
+        config, report = runs[name]
+        gds = sources.get(f'{level}.gds')
+        if (config, report, level) not in checked:
+            try:
+                if not gds:
+                    raise RunError(f'{level}.gds has no source')
+                layout = {gds: file_hash(os.path.join(folder, f'{level}.gds'))}
+                checked[config, report, level] = signoff_run(config, report, layout)
+            except (RunError, OSError) as error:
+                checked[config, report, level] = error
+        run = checked[config, report, level]
+        if isinstance(run, Exception):
+            problems.append(f'{name}: {run}')
+            continue
+        if kind == 'spef':
+            parasitics = os.path.join(os.path.dirname(report), 'parasitics')
+            if (os.path.dirname(sources[name]) != parasitics or not os.path.isfile(sources[name])
+                    or digest != file_hash(sources[name])):
+                problems.append(f'{name} is not a copy of a SPEF in {parasitics}')
+                continue
+
+    rows.append('\t'.join([name, level, kind, setting, str(os.path.getsize(path)),
+                           digest, sources[name], commit, *run]))
 
 if problems:
     for problem in problems:
