@@ -89,3 +89,40 @@ C5     One invalid lane word shifted that lane by    serious   A word is written
 C6     A fabric reset during a write cleared the     serious   Held address, data and response registers       ``+test=hreset``
        held bus after the request had crossed                  have no reset; only the levels are reset
 =====  ============================================  ========  ==============================================  ================================================
+
+4 After release 1.0
+===================
+
+A lane enabled long before its clock started was seen to come up
+``UNFIT`` after release 1.0 (verification plan, section 4). The corrected
+tracking rule of the plan, section 5.3, was reviewed from the requirements,
+the plan and the interface document alone before the ECO was built. The
+fault and the review's findings are listed below.
+
+=====  ============================================  ========  ==============================================  ================================================
+Id     Failing case                                  Severity  Fix                                             Covered by
+=====  ============================================  ========  ==============================================  ================================================
+E1     A lane enabled more than one timer period     serious   ECO 1, release 1.1: a lane arms its window      ``+test=early_enable`` of the patched
+       before its clock starts is armed while it               only once it tracks, and lanes that track at    testbench, which fails on release 1.0 (run 12)
+       waits for its pointer, tracks for a few                 the same time end together (plan 5.3)           and passes on release 1.1; the ECO's sign-off
+       cycles only and comes up ``UNFIT``                                                                      (run 13)
+E2     Arming only once the lane tracks splits       serious   An armed lane waits at a tick while another     ``+test=early_enable`` (all four lanes started
+       lanes whose pointers start on both sides of             lane is in its first period of tracking, so     together at phases on both sides of a tick)
+       a tick: the earlier ones come up alone, and             that such lanes end together (plan 5.3)
+       a later one that lags them is ``UNFIT``
+E3     A lane that keeps entering tracking (its      serious   The wait at a tick is taken once only, so an    ``+test=early_enable``; the bound of three
+       PHY losing lock once a timer period) holds              armed lane ends its window at the latest at     periods is in the plan, 5.3
+       the other lanes' windows open without end               the second tick after it was armed
+E4     A lane whose clock starts after the others    serious   None in ECO 1, which keeps to the tracking      ``+test=late_lane`` (``UNFIT`` and realign);
+       have ended their windows joins them, and is             fault. As for a lane enabled late (C3), such a  ``+test=lane_reset`` rejoins every lane at its
+       ``UNFIT`` when its words arrive later than              lane is ``UNFIT`` and a realign command aligns  latency at the phases run there, without a proof
+       theirs. So may a rejoining latest lane whose            all lanes once every clock runs.                for every phase. Open in the README.
+       placement lands one word later.
+E5     ``WINDOW`` below the wander period, or          minor     The interface document requires a period of     Every run sets ``WINDOW`` = 4 for 800 cycles
+       written during tracking, shortens the                   at least the wander period, written only        of wander
+       window and misses the wander's extreme                  while no lane is ``BUSY``
+E6     The rule did not say when the timer ticks,      minor     Stated in the plan, 5.3: timer origin and       ``+test=early_enable`` (start phases against
+       when a pointer counts as moving, whether a              tick, the move, the first period, the state     the tick derived from the core reset)
+       tick in that cycle arms, which state a tick             before the tick, and ``BUSY`` while waiting
+       judges, or whether a waiting lane is ``BUSY``
+=====  ============================================  ========  ==============================================  ================================================

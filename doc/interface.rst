@@ -268,11 +268,13 @@ The fields of the lane registers are given below. Reserved bits read 0.
 Register         Bits    Access   Field
 ===============  ======  =======  ========================================================
 ``LANE_CTRL``    3:0     RW       ``ENABLE``: lane N takes part in alignment when bit N is 1
-``LANE_CTRL``    7:4     RW       ``WINDOW``: fill tracking window of 2^(WINDOW + 6) cycles
+``LANE_CTRL``    7:4     RW       ``WINDOW``: fill tracking window of 2^(WINDOW + 6) cycles,
+                                  at least the lanes' wander period; written only while
+                                  no lane is ``BUSY``
 ``LANE_CTRL``    8       WO       ``REALIGN``: writing 1 realigns all enabled lanes; reads 0
 ``LANE_STATUS``  3:0     RO       ``UP``: lane N is aligned and delivers words
-``LANE_STATUS``  7:4     RO       ``BUSY``: lane N is tracking its fill or waiting for its
-                                  marker
+``LANE_STATUS``  7:4     RO       ``BUSY``: lane N is enabled and waits for its write
+                                  pointer to move, tracks its fill or waits for its marker
 ``LANE_STATUS``  11:8    W1C      ``UNFIT``: lane N could not join the running frame timing
 ``LANE_STATUS``  15:12   W1C      ``SLIP``: lane N's fill left its window or a marker was out
                                   of place while it was up

@@ -255,19 +255,53 @@ words, with at least 1.5 ns of margin.
 ----------------------------
 
 Alignment of a lane starts with tracking. A free-running timer in the core
-domain ticks every 2^(``WINDOW`` + 6) cycles. A lane that is to be aligned
-first waits until its synchronized write pointer is seen to move, so that a
-write side that leaves reset late cannot lower the minimum, then sets its
-read pointer to wp_sync - 8 and steps it every cycle. From the next tick to
-the one after, it records the minimum F_min of F. Lanes enabled together
-therefore track over the same window, which lasts one to two periods of the
-timer and must cover the full wander of the lane (about 800 cycles in the
+domain is cleared by the core reset and counts every core cycle from the
+release of its reset synchronizer. It ticks in every cycle in which its low
+``WINDOW`` + 6 bits are all ones, so once every P = 2^(``WINDOW`` + 6)
+cycles. A realign command, a lane reset or an enable does not restart it.
+
+A lane that is to be aligned first waits until its synchronized write
+pointer is seen to move, that is, until a cycle in which wp_sync is exactly
+one word ahead of the cycle before, so that a write side that leaves reset
+late cannot lower the minimum. The wait has no limit, so a lane can be
+enabled long before its PHY delivers a clock, and the lane is ``BUSY``
+while it waits. From the next cycle on the lane tracks: it sets its read
+pointer to wp_sync - 8, steps it every cycle and records the minimum F_min
+of F.
+
+The tracking window of a lane therefore starts when its pointer is seen to
+move, not when it is enabled. The first tick in which the lane tracks arms
+it, and the window ends at a later tick. A lane is in its first period
+while it tracks and is not yet armed, and also in the cycle in which its
+pointer is seen to move. An armed lane ends its window at the first tick
+at which no other lane is in its first period, judged by the state before
+that tick, and at the latest at the second tick after it was armed. So
+every lane tracks for at least one full period and for less than three,
+and lanes whose pointers start to move within one period of each other end
+together, on whichever sides of a tick their starts fall. Lanes whose
+pointers start to move in the same timer period, as when running lanes are
+enabled together, track over the same window, of one to two periods unless
+another lane holds them back. A lane
+whose pointer first moves after the others have ended their windows tracks
+alone and then joins them as in section 5.4.
+
+The window must cover the full wander of the lane (about 800 cycles in the
 testbench). At the end of the window the read pointer is moved forward by
 F_min, so that the latest arrival seen reads at F = 0. The residence then
 lies between 0 and (0 + 1) T + B_p + 4 T = 5 T + B_p over 4 words of wander,
 less than 6 cycles with B_p = 6.0 ns. The lane-to-slot latency of the latest
 lane, with the select register and the slot's input register, is at most
 7 T + B_p < 8 T.
+
+Erratum of release 1.0. The first tick after the enable armed the lane even
+while it still waited for its pointer, and the window ended at the next tick
+after that. A lane enabled more than one period before its clock started
+therefore ended its window at the first tick after its pointer started to
+move, after less than one period and possibly after a few cycles. Its read
+pointer could then miss the late extreme of the wander, and the lane could
+come up ``UNFIT`` or slip later. Release 1.0 meets this section only when
+the lane clocks run before the lanes are enabled. Release 1.1 corrects it
+by a functional ECO of the top level, ECO 1.
 
 5.4 Aligning the markers
 ------------------------
