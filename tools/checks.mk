@@ -159,3 +159,28 @@ flat-timing-fail:
 	  FLAT_SPEF_slot_fast=$(VERIFY)/flat_timing_fail/none/slot.spef > $(VERIFY)/flat_timing_fail.log 2>&1
 	grep '^flat_timing: missing .*none/slot.spef' $(VERIFY)/flat_timing_fail.log
 	grep -A3 '^FAIL' $(VERIFY)/flat_timing_fail/summary.txt
+
+# ==========================================================================
+# ECO 1: tracking windows inside the aligner
+# ==========================================================================
+# Each case of the patched testbench's early_enable run, on the released
+# and on the patched RTL, with a probe bound into the testbench that prints
+# each lane's tracking length. A diagnostic for the run records; the
+# testbench's own verdict is what counts.
+ECO1_PROBE_DIR   = $(ECO1)/verify/probe
+ECO1_PROBE_CASES = 0 1 2 3 4 5 6 7 8 9 10 11 12
+
+.PHONY: eco1-probe
+eco1-probe: eco1-src
+	rm -rf $(ECO1_PROBE_DIR) && mkdir -p $(ECO1_PROBE_DIR)
+	for set in release patched; do \
+	  rtl="$(RTL)"; [ $$set = release ] || rtl="$(ECO1_RTL)"; \
+	  for case in $(ECO1_PROBE_CASES); do \
+	    $(SIM_TOOL) sim $(XPROP_MODELS) $$rtl $(ECO1_SRC)/tb/ahb_manager.sv $(ECO1_SRC)/tb/dcss_tb.sv \
+	      tests/eco1/tracking_probe.sv --top dcss_tb --seed 1 --threads $(THREADS) --build-threads $(THREADS) \
+	      +test=early_enable +early_case=$$case > $(ECO1_PROBE_DIR)/$${set}_case$$case.log 2>&1; \
+	    echo "$$set case $$case: exit $$?"; \
+	    grep -h '^PROBE\|^BENCH' $(ECO1_PROBE_DIR)/$${set}_case$$case.log | tail -6; \
+	  done; \
+	done > $(ECO1_PROBE_DIR)/summary.txt
+	cat $(ECO1_PROBE_DIR)/summary.txt
