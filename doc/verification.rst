@@ -96,7 +96,7 @@ Command                                        Result
 4 Testbench runs
 ================
 
-The testbench has the twelve runs below, which sign-off runs in Verilator
+The released testbench has the twelve runs below, which sign-off runs in Verilator
 and which also run in the four-state simulator. Every run checks that the
 DAC output is zero and not valid while no slot runs, the exact rise of
 ``dac_valid``, the latency bound and the fixed latency, and that ``SLIP``,
@@ -140,12 +140,71 @@ pointer value and every count of cycles that the read state spends off.
 ``LANE_CTRL.WINDOW`` is 0 during the rounds, so that a lane that started
 tracking by mistake reaches the marker left in its buffer within the round
 and shows as up or unfit. The clocks start for good before the lanes are
-enabled again. A lane enabled more than one window period before its clock
-started was seen to track over less than one period and come up ``UNFIT``,
-which the window of one to two periods in the specification, section 5.3,
-does not allow. That case is open and is not run.
+enabled again, because release 1.0 arms a waiting lane's window early
+(specification, section 5.3, erratum). The released testbench stays as it
+is.
 
-4.1 Slot coefficient port
+4.1 Release 1.1
+---------------
+
+Release 1.1 is tested by a patched copy of the testbench, which ECO 1
+brings with its RTL patch. It adds the run ``early_enable``, in which lanes
+are enabled before their clocks start. Sign-off takes at most twelve runs,
+so the patched testbench runs ``early_enable`` after ``late_lane`` in one
+simulation (``+test=late_lane +then=early_enable``): once the first test
+has passed, the testbench stops the lane clocks, takes the second test's
+lane settings, resets the block and runs the second test. The other eleven
+runs are those of the released testbench, unchanged.
+
+``early_enable`` uses the lanes of ``late_lane`` (lanes 0 to 2 at skew 0,
+lane 3 six words behind, 2 words of wander either way) and ``WINDOW`` = 4,
+a timer period P of 1024 cycles. It releases the core reset itself, so
+that each tick falls 24 cycles before lanes 0 to 2 write their markers and
+a lane comes up 45 to 58 cycles after the tick that ends its window. A
+normal alignment with all clocks running gives each lane's reference
+latency first. In each case the lanes are taken down, either by clearing
+their enables or by a lane reset, their clocks are stopped, the lanes are
+enabled again, and the clocks start after a distance D. The cases are
+listed below. The phase is the first write against the nearest tick, in
+cycles.
+
+=====  ===========  ===========  ==================  ==============
+Case   Lanes        Taken down   D (cycles)          Phase
+=====  ===========  ===========  ==================  ==============
+0      0            enable       683 (below P)       +512
+1      1            reset        1024 (P)            -16
+2      2            enable       1297 (P to 2P)      +6
+3      3            reset        3300 (over 2P)      -3
+4      all four     enable       567 (below P)       +300
+5      all four     reset        1024 (P)            +3
+6      0            reset        3281 (over 2P)      +2
+7      1            enable       261 (below P)       -6
+8      all four     enable       1783 (P to 2P)      +700
+9      2            reset        1024 (P)            +16
+10     3            enable       1491 (P to 2P)      +200
+11     all four     reset        3300 (over 2P)      -24 to +24
+12     all four     enable       3231 (over 2P)      -12
+=====  ===========  ===========  ==================  ==============
+
+In case 11 lanes 0 and 1 start before a tick and lanes 2 and 3 after it.
+The wander phase of each lane is set while its clock is stopped, so that a
+window that ends at the first tick after the start misses the late extreme
+of the wander. Each case checks the items below.
+
+* The lanes started are ``BUSY`` and not up before their clocks start, and
+  the running lanes stay up with no ``UNFIT`` or ``SLIP``.
+* The lanes started come up together, with no ``UNFIT`` or ``SLIP`` on any
+  lane, no earlier than the tick that ends one full period of tracking and
+  within two periods, the spread of the starts, one frame and 100 cycles.
+* 512 lines of DAC output are bit-exact, and each lane's mean latency
+  equals its reference latency.
+* No ``SLIP`` appears during at least 900 cycles after the lanes come up,
+  a whole wander cycle.
+
+On release 1.0 every case but case 7, which has no tick between the
+enable and the clock start, fails (run 12).
+
+4.2 Slot coefficient port
 -------------------------
 
 The register file never passes a coefficient request to an enabled slot,
@@ -201,7 +260,7 @@ are listed below with the test that now catches each, or the reason why the
 testbench cannot reach it. Each mutant was applied by hand to a copy of the
 RTL and seen to fail the run named, while the unchanged RTL passes every
 run. The slot's coefficient port is also tested by a testbench of the slot
-alone (section 4.1), which catches the first of its two mutants. The second
+alone (section 4.2), which catches the first of its two mutants. The second
 passes every run of both testbenches.
 
 =========================  ===================================  ==================================================  ================
