@@ -23,6 +23,8 @@ include tools/tools.mk
 include tools/checks.mk
 include mk/views.mk
 include mk/blackbox.mk
+include mk/eco1.mk
+include mk/eco1_layout.mk
 
 .PHONY: ci signoff own-checks all slot dcss synth-slot place-slot cts-slot grt-slot route-slot eco-slot final-slot \
         synth-dcss place-dcss cts-dcss grt-dcss route-dcss eco-dcss clean
@@ -192,11 +194,23 @@ layout-checks: slot dcss
 # levels), then the slot through global placement with its placement
 # checks, the whole layout of both levels, the floorplan and scan checks,
 # equivalence of both final netlists, the early sign-off of both levels and
-# the project's own layout checks.
+# the project's own layout checks. The ECO's patched testbench and mutants
+# run beside the layout, and its edits are computed again at the end and
+# held to the committed except list.
 CI_OUT := $(BUILD)/ci
+
+.PHONY: ci-release ci-eco1-function
 
 ci:
 	signoff lock
+	$(MAKE) --no-print-directory eco1-src
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-eco1-function ci-release
+	$(MAKE) --no-print-directory eco1-except-check
+
+ci-eco1-function:
+	signoff run signoff/dcss_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss_eco1
+
+ci-release:
 	signoff run signoff/slot.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot
 	signoff run signoff/dcss.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss
 	$(MAKE) --no-print-directory ci-place

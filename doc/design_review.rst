@@ -110,9 +110,9 @@ E2     Arming only once the lane tracks splits       serious   An armed lane wai
        lanes whose pointers start on both sides of             lane is in its first period of tracking, so     together at phases on both sides of a tick)
        a tick: the earlier ones come up alone, and             that such lanes end together (plan 5.3)
        a later one that lags them is ``UNFIT``
-E3     A lane that keeps entering tracking (its      serious   The wait at a tick is taken once only, so an    ``+test=early_enable``; the bound of three
-       PHY losing lock once a timer period) holds              armed lane ends its window at the latest at     periods is in the plan, 5.3
-       the other lanes' windows open without end               the second tick after it was armed
+E3     A lane that keeps entering tracking (its PHY  serious   The wait at a tick is taken once only, so an    ``+test=early_enable`` case 13 (a lane reset
+       losing lock once a timer period) holds the              armed lane ends its window at the latest at     once a period; fails on a copy of the RTL
+       other lanes' windows open without end                   the second tick after it was armed              without the bound)
 E4     A lane whose clock starts after the others    serious   None in ECO 1, which keeps to the tracking      ``+test=late_lane`` (``UNFIT`` and realign);
        have ended their windows joins them, and is             fault. As for a lane enabled late (C3), such a  ``+test=lane_reset`` rejoins every lane at its
        ``UNFIT`` when its words arrive later than              lane is ``UNFIT`` and a realign command aligns  latency at the phases run there, without a proof

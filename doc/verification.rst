@@ -184,9 +184,15 @@ Case   Lanes        Taken down   D (cycles)          Phase
 10     3            enable       1491 (P to 2P)      +200
 11     all four     reset        3300 (over 2P)      -24 to +24
 12     all four     enable       3231 (over 2P)      -12
+13     1, 2, 3      enable       683 (below P)       +600
 =====  ===========  ===========  ==================  ==============
 
 In case 11 lanes 0 and 1 start before a tick and lanes 2 and 3 after it.
+In case 13 lane 0 is reset once a period meanwhile, so that it is in its
+first period of tracking at every tick. Lanes 1 to 3 must then come up
+after two periods of tracking and before three, and lane 0 joins them
+once the resets stop. Lane 3, six words behind the others, is in the
+group, because as a joining lane it would be ``UNFIT`` (section 5.4).
 The wander phase of each lane is set while its clock is stopped, so that a
 window that ends at the first tick after the start misses the late extreme
 of the wander. Each case checks the items below.
@@ -202,7 +208,9 @@ of the wander. Each case checks the items below.
   a whole wander cycle.
 
 On release 1.0 every case but case 7, which has no tick between the
-enable and the clock start, fails (run 12).
+enable and the clock start, fails (run 12). Case 13 also fails on a copy of
+the patched RTL without the bound of one held tick, whose lanes are not up
+after three periods.
 
 4.2 Slot coefficient port
 -------------------------

@@ -2,7 +2,7 @@
 # ==========================================================================
 # eco_cones.py: netlist edits of a functional ECO
 # ==========================================================================
-"""eco_cones.py ROUTED.v PATCHED.v EDITS.tcl SUMMARY.txt LIB [LIB ..]
+"""eco_cones.py ROUTED.v ROUTED.def PATCHED.v REGISTERS EDITS.tcl SUMMARY.txt LIB [LIB ..]
 
 Compares the routed netlist with the synthesized netlist of the patched RTL
 and writes the edits that bring the patched logic into the routed layout.
@@ -115,6 +115,17 @@ def read_netlist(path):
 CONSTANTS = {"1'b0": 0, "1'b1": 1, "1'h0": 0, "1'h1": 1}
 
 
+def read_places(path):
+    """{instance: (x, y)} of the placed and fixed components of a DEF, in its units."""
+    places = {}
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+\S+[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.M)
+    for match in pattern.finditer(open(path).read()):
+        places[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+    if not places:
+        raise SystemExit(f"eco_cones.py: {path} places no component")
+    return places
+
+
 # ==========================================================================
 # Net signatures
 # ==========================================================================
@@ -224,10 +235,11 @@ def matches(pattern, name):
 
 
 def main(argv):
-    if len(argv) < 7:
+    if len(argv) < 8:
         raise SystemExit(__doc__)
-    routed_path, patched_path, registers_path, edits_path, summary_path = argv[1:6]
-    library = read_liberty(argv[6:])
+    routed_path, def_path, patched_path, registers_path, edits_path, summary_path = argv[1:7]
+    library = read_liberty(argv[7:])
+    places = read_places(def_path)
     old_ports, old = read_netlist(routed_path)
     new_ports, new = read_netlist(patched_path)
     if {port for port, direction in old_ports.items() if direction == "input"} - set(new_ports):
@@ -270,14 +282,41 @@ def main(argv):
         if direction == "output" and new_value.get(port) != old_value.get(port):
             raise SystemExit(f"eco_cones.py: output {port} changes, which these edits do not cover")
 
-    # routed nets by signature, gate outputs before buffered copies
+    # Routed nets by signature, those of the old cones first, which keeps
+    # the proofs over matched nets short.
+    old_cone = set()
+    stack = [old[name][1][pin] for name, pin, _ in changed]
+    while stack:
+        net = stack.pop()
+        if net in old_cone:
+            continue
+        old_cone.add(net)
+        if net in old_drivers and old_drivers[net][0] not in old_sources:
+            cell, pins = old[old_drivers[net][0]]
+            stack.extend(pins[input_pin] for input_pin in library[cell]["inputs"] if input_pin in pins)
     candidates = defaultdict(list)
     for net, value in old_value.items():
         if net in CONSTANTS or net not in old_drivers and net not in old_ports:
             continue
         candidates[value].append(net)
     for value in candidates:
-        candidates[value].sort(key=lambda net: (_buffered(net, old_drivers, old), net))
+        candidates[value].sort(key=lambda net: (net not in old_cone,
+                                                _buffered(net, old_drivers, old), net))
+
+    # A matched net is read from the copy of it, behind buffers and pairs
+    # of inverters, whose driver stands nearest the changed registers.
+    centre = [sum(places[name][axis] for name, _, _ in changed) / len(changed) for axis in (0, 1)]
+    copies = repeater_copies(old, old_drivers, library)
+
+    def nearest(net):
+        def distance(other):
+            if other not in old_drivers:
+                return 0.0
+            if old_drivers[other][0] not in places:
+                raise SystemExit(f"eco_cones.py: the DEF does not place {old_drivers[other][0]}")
+            x, y = places[old_drivers[other][0]]
+            return abs(x - centre[0]) + abs(y - centre[1])
+        return min(copies.get(net, [net]), key=lambda other: (distance(other), other))
 
     checker = Exhaustive(library, old, old_drivers, new, new_drivers)
 
@@ -330,7 +369,7 @@ def main(argv):
     def net_for(net):
         """Routed net name that carries the patched net, copying its driver if no routed net is proved equal."""
         if net in mapped:
-            return mapped[net]
+            return mapped[net] if net in CONSTANTS else nearest(mapped[net])
         if net in copied:
             return copied[net]
         name, pin = new_drivers[net]
@@ -502,11 +541,53 @@ class Exhaustive:
         return memo[net]
 
 
+def repeater_copies(instances, drivers, library):
+    """{net: nets equal to it through buffers, delay cells and an even number of inverters}"""
+    def behind(net):
+        """(net behind the repeater that drives this one, 1 for an inverter), or None."""
+        if net not in drivers:
+            return None
+        cell, pins = instances[drivers[net][0]]
+        if "A" not in pins:
+            return None
+        if re.match(r"sg13g2_(buf|dlygate)", cell):
+            return pins["A"], 0
+        if re.match(r"sg13g2_inv", cell):
+            return pins["A"], 1
+        return None
+
+    roots = {}
+
+    def root(net):
+        path = []
+        while net not in roots:
+            step = behind(net)
+            if step is None or step[0] in (other for other, _ in path):
+                roots[net] = (net, 0)
+                break
+            path.append((net, step[1]))
+            net = step[0]
+        base, parity = roots[net]
+        for other, inverted in reversed(path):
+            parity ^= inverted
+            roots[other] = (base, parity)
+        return roots[path[0][0]] if path else roots[net]
+
+    groups = defaultdict(list)
+    for net in drivers:
+        groups[root(net)].append(net)
+    return {net: groups[roots[net]] for net in drivers}
+
+
+def _repeater(cell):
+    return bool(re.match(r"sg13g2_(buf|dlygate|inv)", cell))
+
+
 def _buffered(net, drivers, instances):
     """A net driven by a buffer, inverter or delay cell, which sorts after a logic gate's."""
     if net not in drivers:
         return False
-    return bool(re.match(r"sg13g2_(buf|dlygate|inv)", instances[drivers[net][0]][0]))
+    return _repeater(instances[drivers[net][0]][0])
 
 
 def tcl_word(text):
