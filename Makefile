@@ -166,16 +166,20 @@ dcss: eco-dcss
 
 .PHONY: signoff own-checks layout-checks
 
-# Whole sign-off of both levels, then the project's own checks and the
-# hand-off views. SIGNOFF_ARGS=--record renews runs/signoff.csv after a
-# change that moves the figures.
+# Whole sign-off of both levels of release 1.0, then of ECO 1's top on
+# release 1.0's routed top, the project's own checks of both tops and the
+# hand-off views of release 1.1 (the released slot and the ECO's top).
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
 SIGNOFF_ARGS ?=
 
-signoff: slot dcss
+signoff: slot dcss eco1 eco1-except-check
 	signoff run signoff/slot.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	signoff run signoff/dcss.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/dcss_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory eco1-own-checks
+	$(MAKE) --no-print-directory views dcss_VIEWS_BUILD=dcss_eco1 dcss_VIEWS_SIGNOFF=dcss_eco1
 
 # Flat timing reads the last whole sign-off's extraction, so CI, which runs
 # none, takes only the layout checks.

@@ -21,6 +21,9 @@ ECO1_SIZE_LOAD_PF := 0.04
 # about a millimetre of wire, is sized up where it stands.
 ECO1_SIZE_WIRE_PF := 0.15
 
+# The lane aligner's area, for the picture of the new cells
+ECO1_PICTURE_AREA := 430 720 900 1200
+
 # Timing ECO constraints, as the release's
 ECO1_SDC_func  = $(BUILD)/dcss/layout.sdc
 ECO1_SDC_shift = constraints/dcss_shift.sdc
@@ -67,6 +70,7 @@ ECO1_TIMING_INPUTS  = $(ECO1_STAMPS)/route flow/dcss_eco1/scripts/eco1_freeze.tc
                       flow/scripts/eco.tcl scripts/corner_spef.sh \
                       $(ECO1_SDC_func) $(ECO1_SDC_shift) $(ECO1_SHARED)
 ECO1_FINAL_INPUTS   = $(ECO1_STAMPS)/timing flow/dcss_eco1/scripts/eco1_report.tcl flow/scripts/report_final.tcl \
+                      flow/dcss_eco1/scripts/eco1_picture.tcl \
                       flow/scripts/save_picture.tcl scripts/corner_spef.sh $(BUILD)/slot/results/6_final.gds \
                       $(SLOT_LEF) $(ECO1_SHARED)
 
@@ -147,6 +151,9 @@ do-eco1-final:
 	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(SC_LEF) $(slot_MACRO_LEFS) $(SLOT_LEF)" DEF=$(ECO1_RESULTS)/6_final.def \
 	  IMAGE=$(ECO1_WORK)/final.png $(OPENROAD) flow/scripts/save_picture.tcl \
 	  > $(ECO1_WORK)/logs/final_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(SC_LEF) $(slot_MACRO_LEFS) $(SLOT_LEF)" DEF=$(ECO1_RESULTS)/6_final.def \
+	  IMAGE=$(ECO1_WORK)/eco1_cells.png ECO1_PICTURE_AREA="$(ECO1_PICTURE_AREA)" \
+	  openroad -gui -no_init -no_splash flow/dcss_eco1/scripts/eco1_picture.tcl > $(ECO1_WORK)/logs/eco1_picture.log 2>&1
 	$(call eco1_session,flow/dcss_eco1/scripts/eco1_report.tcl) ECO1_REPORT_DB=6_final.odb
 	sed '/^$$/q' $(ECO1_WORK)/eco1_report.txt
 
