@@ -205,10 +205,17 @@ CI_OUT := $(BUILD)/ci
 
 .PHONY: ci-release ci-eco1-function
 
+# The ECO's checks run in the background of the same recipe, not by make
+# -j, whose job slots would reach the flow's own stages.
 ci:
 	signoff lock
 	$(MAKE) --no-print-directory eco1-src
-	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-eco1-function ci-release
+	mkdir -p $(CI_OUT)
+	{ $(MAKE) --no-print-directory ci-eco1-function > $(CI_OUT)/eco1_function.log 2>&1; \
+	  echo $$? > $(CI_OUT)/eco1_function.status; } & \
+	$(MAKE) --no-print-directory ci-release; status=$$?; wait; \
+	cat $(CI_OUT)/eco1_function.log; \
+	test $$status -eq 0 && test "$$(cat $(CI_OUT)/eco1_function.status)" = 0
 	$(MAKE) --no-print-directory eco1-except-check
 
 ci-eco1-function:
