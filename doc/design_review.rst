@@ -102,10 +102,10 @@ fault and the review's findings are listed below.
 =====  ============================================  ========  ==============================================  ================================================
 Id     Failing case                                  Severity  Fix                                             Covered by
 =====  ============================================  ========  ==============================================  ================================================
-E1     A lane enabled more than one timer period     serious   ECO 1, release 1.1: a lane arms its window      ``+test=early_enable`` of the patched
-       before its clock starts is armed while it               only once it tracks, and lanes that track at    testbench, which fails on release 1.0 (run 12)
-       waits for its pointer, tracks for a few                 the same time end together (plan 5.3)           and passes on release 1.1; the ECO's sign-off
-       cycles only and comes up ``UNFIT``                                                                      (run 13)
+E1     A lane enabled more than one timer period     serious   ECO 1, release 1.1: a lane arms its window      ``+test=early_enable`` of the patched testbench,
+       before its clock starts is armed while it               only once it tracks, and lanes that track at    which fails on release 1.0 (run 12) and passes
+       waits for its pointer, tracks for a few                 the same time end together (plan 5.3)           on release 1.1; the ECO's sign-off (run 13)
+       cycles only and comes up ``UNFIT``
 E2     Arming only once the lane tracks splits       serious   An armed lane waits at a tick while another     ``+test=early_enable`` (all four lanes started
        lanes whose pointers start on both sides of             lane is in its first period of tracking, so     together at phases on both sides of a tick)
        a tick: the earlier ones come up alone, and             that such lanes end together (plan 5.3)
@@ -118,11 +118,12 @@ E4     A lane whose clock starts after the others    serious   None in ECO 1, wh
        ``UNFIT`` when its words arrive later than              lane is ``UNFIT`` and a realign command aligns  latency at the phases run there, without a proof
        theirs. So may a rejoining latest lane whose            all lanes once every clock runs.                for every phase. Open in the README.
        placement lands one word later.
-E5     ``WINDOW`` below the wander period, or          minor     The interface document requires a period of     Every run sets ``WINDOW`` = 4 for 800 cycles
-       written during tracking, shortens the                   at least the wander period, written only        of wander
-       window and misses the wander's extreme                  while no lane is ``BUSY``
-E6     The rule did not say when the timer ticks,      minor     Stated in the plan, 5.3: timer origin and       ``+test=early_enable`` (start phases against
-       when a pointer counts as moving, whether a              tick, the move, the first period, the state     the tick derived from the core reset)
+E5     ``WINDOW`` below the wander period, or        minor     The interface document requires a period of at  Every run sets ``WINDOW`` = 4 for 800 cycles of
+       written during tracking, shortens the window            least the wander period, written only while no  wander
+       and misses the wander's extreme                         lane is ``BUSY``
+E6     The rule did not say when the timer ticks,    minor     Stated in the plan, 5.3: timer origin and       ``+test=early_enable`` (start phases against the
+       when a pointer counts as moving, whether a              tick, the move, the first period, the state     tick derived from the core reset)
        tick in that cycle arms, which state a tick             before the tick, and ``BUSY`` while waiting
-       judges, or whether a waiting lane is ``BUSY``
+       judges, or whether a waiting lane is
+       ``BUSY``
 =====  ============================================  ========  ==============================================  ================================================

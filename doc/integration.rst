@@ -14,9 +14,13 @@ which holds four copies of the hardened partition ``slot`` (1189.44 x
 876.96 um, three SRAM macros each). ``make views`` writes the views below
 from the final databases of both levels into ``build/views``, reads each
 one back and lists every file with its size, SHA-256 hash, source and
-commit in ``build/views/MANIFEST.tsv``. ``make signoff`` ends with it. The
-top's views can also be built from another layout and sign-off run of the
-top, such as one changed by an ECO, and keep the file names below. In the
+commit in ``build/views/MANIFEST.tsv``. The top's views can also be built
+from another layout and sign-off run of the top, and keep the file names
+below. Release 1.1 is delivered so: ``make signoff`` ends with the views of
+release 1.0's slot and of the top of functional ECO 1, from its layout
+(``build/dcss_eco1``) and its sign-off run (``signoff/dcss_eco1.toml``).
+The ECO keeps the outline, the pins, the clock trees and the placement of
+release 1.0's cells. In the
 table, LEVEL stands for ``slot`` and ``dcss``.
 
 =================  ==================================  ============================================================
@@ -92,7 +96,9 @@ PHYs' and the DAC's clocks arrive at that mean. The AHB budgets of 0 to
 10 ns count from the mean arrival of ``hclk`` in the same way.
 
 The table gives each clock's arrivals from flat timing of the top with its
-four slots on sign-off's netlists and extraction (run 10). The
+four slots on sign-off's netlists and extraction. Release 1.1 (run 13)
+gives the same figures as release 1.0 (run 10), because ECO 1 keeps every
+clock tree as it was. The
 mean is taken over the top's registers of the clock in functional mode,
 which hold every port register. The latest is the insertion delay over
 every register and SRAM clock pin, in either mode for ``core_clk``.
@@ -100,12 +106,12 @@ every register and SRAM clock pin, in either mode for ``core_clk``.
 =============  =========================  =========================  ===================  =============
 Clock          Slow corner: mean, latest  Fast corner: mean, latest  Source               Limit, latest
 =============  =========================  =========================  ===================  =============
-``core_clk``   2.28, 2.49 ns              0.99, 1.15 ns              flat timing, run 10  5.1 ns
-``lane0_clk``  1.07, 1.12 ns              0.45, 0.47 ns              flat timing, run 10  2.7 ns
-``lane1_clk``  1.13, 1.17 ns              0.48, 0.50 ns              flat timing, run 10  2.7 ns
-``lane2_clk``  1.14, 1.18 ns              0.49, 0.50 ns              flat timing, run 10  2.7 ns
-``lane3_clk``  1.05, 1.09 ns              0.44, 0.46 ns              flat timing, run 10  2.7 ns
-``hclk``       0.86, 0.86 ns              0.36, 0.36 ns              flat timing, run 10  none
+``core_clk``   2.28, 2.49 ns              0.99, 1.15 ns              flat timing, run 13  5.1 ns
+``lane0_clk``  1.07, 1.12 ns              0.45, 0.47 ns              flat timing, run 13  2.7 ns
+``lane1_clk``  1.13, 1.17 ns              0.48, 0.50 ns              flat timing, run 13  2.7 ns
+``lane2_clk``  1.14, 1.18 ns              0.49, 0.50 ns              flat timing, run 13  2.7 ns
+``lane3_clk``  1.05, 1.09 ns              0.44, 0.46 ns              flat timing, run 13  2.7 ns
+``hclk``       0.86, 0.86 ns              0.36, 0.36 ns              flat timing, run 13  none
 =============  =========================  =========================  ===================  =============
 
 Inside the block the core clock runs from its pin on the south edge up a
@@ -324,13 +330,13 @@ gives the results.
 Level                               Limit       Measured (%)           Source
 ==================================  ==========  =====================  ==============================
 ``slot``, from its TopMetal1 pins   1.5%        0.022                  sign-off, run 10
-``dcss``, from its TopMetal2 pins   1.5%        0.157                  sign-off, run 10
+``dcss``, from its TopMetal2 pins   1.5%        0.157                  sign-off, runs 10 and 13
 ==================================  ==========  =====================  ==============================
 
 The chip's own drop to the block's TopMetal2 pins adds to these figures.
 The hand-off leaves the chip 1.5% per rail, counted at the block's supply
 pins. With it, a cell in a slot sees at most 1.5% + 0.157% + 0.022% =
-1.68% per rail (run 10), within the specification's 3%.
+1.68% per rail (runs 10 and 13), within the specification's 3%.
 
 8 Scan test
 ===========
@@ -389,13 +395,17 @@ bit of the worst lane in functional mode, on sign-off's extraction.
 ==================================  ==========  =========================  =========================  ================================
 Figure                              Limit       Slow corner                Fast corner                Source
 ==================================  ==========  =========================  =========================  ================================
-Gray pointer delay, launch clock    6.0 ns      0.40 ns                    0.16 ns                    flat timing, run 10
+Gray pointer delay, launch clock    6.0 ns      0.40 ns                    0.16 ns                    flat timing, runs 10 and 13
 pin to synchronizer D
-Gray pointer spread over the five   1.5 ns      0.09 ns                    0.03 ns                    flat timing, run 10
+Gray pointer spread over the five   1.5 ns      0.09 ns                    0.03 ns                    flat timing, runs 10 and 13
 bits' arrivals
 ==================================  ==========  =========================  =========================  ================================
 
 Every testbench run checks that ``SLIP`` and ``UNFIT`` are clear at the end
 of each section (verification plan, section 4). Sign-off's runs of the
 testbench, in RTL simulation without delays, gave no slipped word
-(run 10).
+(run 10, and run 13 with the patched testbench of release 1.1). A lane may
+be enabled before its PHY delivers a clock: it waits for its write pointer
+to move and tracks for at least one full timer period from then on
+(specification, section 5.3). Release 1.0 needs the lane clocks running
+before the lanes are enabled.

@@ -263,8 +263,8 @@ flat timing                     ``make flat-timing``          Gray pointer delay
 6 Mutant survivors
 ==================
 
-Sign-off's mutant check passes at both levels. The survivors of its draws
-are listed below with the test that now catches each, or the reason why the
+Sign-off's mutant check passes at both levels, and for release 1.1 on
+the patched testbench and RTL. The survivors of its draws are listed below with the test that now catches each, or the reason why the
 testbench cannot reach it. Each mutant was applied by hand to a copy of the
 RTL and seen to fail the run named, while the unchanged RTL passes every
 run. The slot's coefficient port is also tested by a testbench of the slot
@@ -304,4 +304,7 @@ slot coefficient port      ``coef_access`` stuck at 1 in the    not reachable. T
                                                                 while ``coef_rdata`` is not valid without
                                                                 ``coef_ack`` (interface document, section 4).
                                                                 This holds at the slot's own ports too.
+lane aligner, lane 3,      ``group_starting`` stuck at 0 in     case 13: lanes 1 to 3, held back at every tick by   ``early_enable``
+ECO 1                      the hold count's logic: the one      lane 0 entering tracking once a period, do not
+                           held tick is never marked            come up within three periods
 =========================  ===================================  ==================================================  ================

@@ -22,7 +22,9 @@ not look inside the design. The timer period P is 1024 cycles.
 Every case but case 7 fails on release 1.0. Case 7 has no tick between the
 enable and the clock start, so the early arming never happens there. The
 table gives the tracking length of the lane that failed first and the
-testbench's verdict.
+testbench's verdict for cases 0 to 12; case 13, added later for the bound
+of plan 5.3 (design review, E3), also fails there, its lanes up 480
+cycles after the first write, before the tick that ends a full period.
 
 =====  =======  ==============  ==============================================================
 Case   Lanes    Tracked         First failure
@@ -75,7 +77,7 @@ start together at one tick (specification, section 5.3).
 4 ECO 1
 =======
 
-All thirteen cases pass on the RTL of ECO 1. Every lane tracked for one to
+All fourteen cases pass on the RTL of ECO 1. Every lane tracked for one to
 three periods: 1747 cycles in case 4, and 2023 to 2071 cycles in case 11,
 whose lanes started 48 cycles apart on both sides of a tick and came up
 together. The whole patched testbench, ``late_lane`` followed by

@@ -35,4 +35,10 @@ Run    Level and commit            Stage        WNS       TNS        Hold      O
 10     dcss, 09b4fdd               sign-off     +0.499    0          +0.058    0         0      6.67         10_clean_signoff.rst
 11     slot, 816fd23               release      +0.577    0          +0.067    0         0      1.04         11_release.rst
 11     dcss, 816fd23               release      +0.499    0          +0.058    0         0      6.67         11_release.rst
+12     dcss, 1.0 and ECO 1 RTL     testbench    --        --         --        --        --     --           12_early_enable.rst
+13     dcss_eco1, before 8036bd3   ECO timing   -3.139    --         +0.084    0         0      6.67         13_eco1.rst
+13     dcss_eco1, 8036bd3          ECO timing   +0.100    0          +0.084    0         0      6.67         13_eco1.rst
+13     dcss_eco1, 8036bd3          sign-off     +0.220    0          +0.058    0         0      6.67         13_eco1.rst
+13     dcss_eco1, 30d96ff          ECO timing   +0.005    0          +0.084    0         0      6.67         13_eco1.rst
+13     dcss_eco1, 30d96ff          sign-off     +0.130    0          +0.058    0         0      6.67         13_eco1.rst
 =====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  ============================

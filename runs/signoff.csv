@@ -17,6 +17,24 @@ dcss,setup_slack_ns,0.498584
 dcss,synth_cells,8043
 dcss,timed_endpoints,14165
 dcss,wire_length_um,2.89909e+06
+dcss_eco1,bench_cycles,10437
+dcss_eco1,bench_lane_latency_cycles,2.263
+dcss_eco1,bench_output_rate,1
+dcss_eco1,bench_workload_end_ns,77687
+dcss_eco1,bench_workload_start_ns,39093
+dcss_eco1,cell_area_um2,273530
+dcss_eco1,core_area_um2,6.54727e+06
+dcss_eco1,die_area_um2,6.66643e+06
+dcss_eco1,excepted_endpoints,1818
+dcss_eco1,exceptions,18
+dcss_eco1,hold_slack_ns,0.057962
+dcss_eco1,max_delays_ns,6
+dcss_eco1,period_ns,7.5
+dcss_eco1,power_mw,104.996
+dcss_eco1,setup_slack_ns,0.130447
+dcss_eco1,synth_cells,8093
+dcss_eco1,timed_endpoints,14165
+dcss_eco1,wire_length_um,2.91174e+06
 slot,bench_cycles,10437
 slot,bench_lane_latency_cycles,2.263
 slot,bench_output_rate,1
