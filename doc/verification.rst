@@ -15,7 +15,12 @@ specification (sections 4 and 5, and the interface document,
 section 5). Its case generator (``model/gen_cases.py``) writes the cases
 under ``tests/cases/``. The self-checking testbench (``tb/dcss_tb.sv``)
 drives the ports of ``dcss`` only, reads a case, and compares the DAC output
-with the model cycle by cycle.
+with the model cycle by cycle. The model aligns each lane at its frame
+marker, as the specification's section 5.4 leaves every lane, and holds no
+time: the tracking window of section 5.3, as corrected for release 1.1,
+sets only when lanes come up, which the testbench checks against the
+window timer itself (section 4.1). The model is therefore the same for
+both releases.
 
 2 Case files
 ============

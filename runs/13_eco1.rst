@@ -66,6 +66,12 @@ repair. The repair's own buffering, tried first in that session, added
 115 to 140 buffers for the last 0.1 to 0.9 ns each time, because it
 prices the wires still to be routed as longer than they come out.
 
+.. image:: dcss_eco1_cells.png
+   :width: 480
+
+The final layout's new cells (highlighted) among the lane aligner's, west
+of the slots' edge (about 470 x 480 um).
+
 The first whole sign-off of that layout failed on fanout alone: seven nets
 that the new gates read, register outputs and buffered copies, had 9 or
 10 loads against the kit's limit of 8. The edits now hand a new load to a
@@ -149,7 +155,22 @@ lane clocks insertion, worst skew      1.18, 0.12 ns       0.50, 0.06 ns
 Gray pointer delay, spread, worst      0.40, 0.09 ns       0.16, 0.03 ns
 =====================================  ==================  ==================
 
-5 Not checked
+5 Clean checkout
+================
+
+The sign-off runs used the working build, whose release 1.0 layouts are
+those of run 10. A clean clone of commit dfbcbd8 then ran ``.ci/run`` with
+an empty home folder, which passed in 19.7 minutes and built release 1.0
+at 4 threads, and ``make eco1`` at the ECO's 8 threads on that build. Its
+final DEF and netlist of release 1.0's top and of the ECO's top, the
+patched netlist and the edits are byte for byte those that were signed
+off (the ECO's DEF has SHA-256 e9be3af39248b965...); the slot's and the ECO's
+GDS files differ as files but hold the same layout (KLayout's layout
+comparison finds no difference). A whole ``make signoff`` from a
+clean checkout, which rebuilds and signs off all three levels in about
+two and a half hours, was not run for this record.
+
+6 Not checked
 =============
 
 The DRC ran without the kit's extra rules, which sign-off leaves out of a

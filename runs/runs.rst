@@ -41,4 +41,6 @@ Run    Level and commit            Stage        WNS       TNS        Hold      O
 13     dcss_eco1, 8036bd3          sign-off     +0.220    0          +0.058    0         0      6.67         13_eco1.rst
 13     dcss_eco1, 30d96ff          ECO timing   +0.005    0          +0.084    0         0      6.67         13_eco1.rst
 13     dcss_eco1, 30d96ff          sign-off     +0.130    0          +0.058    0         0      6.67         13_eco1.rst
+14     slot, 80dcefc               release      +0.577    0          +0.067    0         0      1.04         14_release_1_1.rst
+14     dcss_eco1, 80dcefc          release      +0.130    0          +0.058    0         0      6.67         14_release_1_1.rst
 =====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  ============================
