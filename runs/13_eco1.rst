@@ -170,6 +170,13 @@ comparison finds no difference). A whole ``make signoff`` from a
 clean checkout, which rebuilds and signs off all three levels in about
 two and a half hours, was not run for this record.
 
+The committed except list is checked against the edits on every CI run
+(``make eco1-except-check``); with one name taken out of the list the
+check stopped with "signoff/dcss_eco1_except.toml differs from the edits".
+The edit script stopped on a register list that missed a changed register
+("input D of ... changes, and the register list does not name it"), and
+the layout stages on the spoiled inputs of ``make eco1-check-fail``.
+
 6 Not checked
 =============
 
