@@ -43,4 +43,5 @@ Run    Level and commit            Stage        WNS       TNS        Hold      O
 13     dcss_eco1, 30d96ff          sign-off     +0.130    0          +0.058    0         0      6.67         13_eco1.rst
 14     slot, 80dcefc               release      +0.577    0          +0.067    0         0      1.04         14_release_1_1.rst
 14     dcss_eco1, 80dcefc          release      +0.130    0          +0.058    0         0      6.67         14_release_1_1.rst
+15     slot and tops, 80dcefc      rebuilt      --        --         --        --        --     --           15_release_1_1_rebuild.rst
 =====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  ============================
