@@ -68,10 +68,31 @@ export DCSS_SDC := $(dcss_SDC)
 STAMP = scripts/stamp.sh
 
 # $(1) stamp, $(2) inputs, $(3) internal target
+# A missing input stops the stage, since the stamp script hashes a missing
+# file as unchanged and skips the inputs after it.
 define stage
+	@for input in $(2); do [ -f "$$input" ] || { echo "$(notdir $(1)): input $$input is missing" >&2; exit 1; }; done
 	@if $(STAMP) fresh $(1) $(2); then echo "$(notdir $(basename $(1))) is up to date"; \
 	else rm -f $(1) && $(MAKE) --no-print-directory $(3) && $(STAMP) write $(1) $(2); fi
 endef
+
+# A stage stamped with its input present must stop once the input is gone.
+STAGE_FAIL := $(BUILD)/stage_fail
+.PHONY: stage-missing-fail stage-fail-run stage-fail-work
+stage-missing-fail:
+	rm -rf $(STAGE_FAIL) && mkdir -p $(STAGE_FAIL)
+	echo input > $(STAGE_FAIL)/input
+	$(MAKE) --no-print-directory stage-fail-run
+	rm $(STAGE_FAIL)/input $(STAGE_FAIL)/work
+	! $(MAKE) --no-print-directory stage-fail-run 2> $(STAGE_FAIL)/log
+	grep 'stamp: input $(STAGE_FAIL)/input is missing' $(STAGE_FAIL)/log
+	test ! -f $(STAGE_FAIL)/work
+
+stage-fail-run:
+	$(call stage,$(STAGE_FAIL)/stamp,$(STAGE_FAIL)/input Makefile,stage-fail-work)
+
+stage-fail-work:
+	touch $(STAGE_FAIL)/work
 
 # Each level's scripts, without the other level's own
 FLOW_SCRIPTS := $(filter-out flow/scripts/eco.tcl flow/scripts/views_%,$(wildcard flow/scripts/*.tcl))
