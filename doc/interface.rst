@@ -282,6 +282,17 @@ Register         Bits    Access   Field
 ``DAC_CTRL``     2:0     RW       ``SHIFT``: right shift k of the stacked sum
 ===============  ======  =======  ========================================================
 
+A write of ``FRAME_LEN`` takes effect at the end of the common frame in
+which the core does it, so that frame keeps its old length and the next
+one has the new length. While no lane is up it takes effect at once, and
+the next alignment uses it. The front-end die must start its frames of the
+new length with that next frame, so the write must fall within the last
+frame of the old length at the select registers, which lag the lane ports
+by the latency of section 5.1. Lanes whose markers do not follow the new
+length set ``SLIP`` (section 8.6), and a realign command aligns them at
+the new length. The common frame is defined in the specification, section
+5.4.
+
 7.3 Slot registers
 ------------------
 

@@ -325,14 +325,21 @@ cases follow.
   marker at the second such time-out is marked ``UNFIT``.
 * Joining, when at least one lane is up: the lane finds its marker at frame
   position p of the running lanes, and must hold for h = (L - p) mod L
-  cycles, where L is ``FRAME_LEN``. If h <= H_max it holds h cycles and comes
-  up in step with the running lanes; otherwise it is marked ``UNFIT`` and
-  stays down.
+  cycles, where L is the frame length in use. If h <= H_max it holds h
+  cycles and comes up in step with the running lanes; otherwise it is
+  marked ``UNFIT`` and stays down.
 
 A lane that holds h cycles has a residence of up to 5 T + B_p + h, below 13
 words with h = 7, within the 16 entries. H_max covers the allowed skew of
 6 words and one word of pointer uncertainty. Every lane leaves aligned with
 the latest, so the latency of any lane is that of the latest plus its skew.
+
+The common frame position counts the words at the select registers from 0,
+the marker, to L - 1 and then returns to 0. The frame length in use L takes
+a written ``FRAME_LEN`` in the cycle in which the position returns to 0, so
+the running frame keeps its length. While no lane is up, L takes the
+written value at once. Releases 1.0 and 1.1 take it at once also while
+lanes are up, so that the running frame ends at the new length.
 
 5.5 Checks while up
 -------------------
