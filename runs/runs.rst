@@ -44,4 +44,5 @@ Run    Level and commit            Stage        WNS       TNS        Hold      O
 14     slot, 80dcefc               release      +0.577    0          +0.067    0         0      1.04         14_release_1_1.rst
 14     dcss_eco1, 80dcefc          release      +0.130    0          +0.058    0         0      6.67         14_release_1_1.rst
 15     slot and tops, 80dcefc      rebuilt      --        --         --        --        --     --           15_release_1_1_rebuild.rst
+16     dcss_eco1 in context        flat timing  +0.130    0          +0.051    --        --     6.67         16_incontext_r11.rst
 =====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  ============================
