@@ -21,10 +21,14 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/r2_bench.mk
 include mk/views.mk
 include mk/blackbox.mk
 include mk/eco1.mk
 include mk/eco1_layout.mk
+include mk/r2.mk
+include mk/incontext.mk
+include mk/spares.mk
 
 .PHONY: ci signoff own-checks all slot dcss synth-slot place-slot cts-slot grt-slot route-slot eco-slot final-slot \
         synth-dcss place-dcss cts-dcss grt-dcss route-dcss eco-dcss clean
@@ -187,18 +191,31 @@ dcss: eco-dcss
 
 .PHONY: signoff own-checks layout-checks
 
-# Whole sign-off of both levels of release 1.0, then of ECO 1's top on
-# release 1.0's routed top, the project's own checks of both tops and the
-# hand-off views of release 1.1 (the released slot and the ECO's top).
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
-# the figures.
+# Whole sign-off of the newest release, 2.0: its slot, then the slot's
+# timing views on that run's extraction, which the top's run reads, then
+# its top, the project's own checks of both levels with the in-context
+# timing, and the hand-off views. signoff-r11 signs off release 1.1 (and
+# release 1.0, which it is built on) as before. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
-signoff: slot dcss eco1 eco1-except-check
+.PHONY: signoff-r11 own-checks-r11
+
+signoff: r2
+	signoff run signoff/slot_r2.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory slot_r2-delivered
+	signoff run signoff/dcss_r2.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory r2-own-checks
+	$(MAKE) --no-print-directory r2-views
+
+# Release 1.0's levels, ECO 1's top on release 1.0's routed top, the
+# project's own checks of both tops and the hand-off views of release 1.1
+# (the released slot and the ECO's top)
+signoff-r11: slot dcss eco1 eco1-except-check
 	signoff run signoff/slot.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	signoff run signoff/dcss.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	signoff run signoff/dcss_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks-r11
 	$(MAKE) --no-print-directory eco1-own-checks
 	$(MAKE) --no-print-directory views dcss_VIEWS_BUILD=dcss_eco1 dcss_VIEWS_SIGNOFF=dcss_eco1
 
@@ -206,8 +223,10 @@ signoff: slot dcss eco1 eco1-except-check
 # none, takes only the layout checks.
 LAYOUT_CHECKS := check-scan-slot check-scan-dcss scan-sim xprop
 
-own-checks: slot dcss
+own-checks-r11: slot dcss
 	$(MAKE) --no-print-directory $(LAYOUT_CHECKS) flat-timing
+
+own-checks: own-checks-r11
 
 layout-checks: slot dcss
 	$(MAKE) --no-print-directory $(LAYOUT_CHECKS)
@@ -215,43 +234,49 @@ layout-checks: slot dcss
 # ==========================================================================
 # Continuous integration
 # ==========================================================================
-# The README's test command. Function first (testbench and mutants at both
-# levels), then the slot through global placement with its placement
-# checks, the whole layout of both levels, the floorplan and scan checks,
-# equivalence of both final netlists, the early sign-off of both levels and
-# the project's own layout checks. The ECO's patched testbench and mutants
-# run beside the layout, and its edits are computed again at the end and
-# held to the committed except list.
+# The README's test command. Release 2.0: function at both levels (bench,
+# mutants and coverage), the slot through global placement with its
+# placement checks, the whole slot and the top through placement, the
+# floorplan, spare and scan checks, equivalence of the slot's final and
+# the top's placed netlist, and the early sign-off of both levels. Release
+# 1.1's function checks run beside it, and ECO 1's edits are computed
+# again on release 1.0's routed top and held to the committed except list.
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci-release ci-eco1-function
+.PHONY: ci-r2 ci-r11-function ci-place-r2
 
-# The ECO's checks run in the background of the same recipe, not by make
-# -j, whose job slots would reach the flow's own stages.
+# Release 1.1's checks run in the background of the same recipe, not by
+# make -j, whose job slots would reach the flow's own stages.
 ci:
 	signoff lock
-	$(MAKE) --no-print-directory eco1-src
+	$(MAKE) --no-print-directory r2-src eco1-src
 	mkdir -p $(CI_OUT)
-	{ $(MAKE) --no-print-directory ci-eco1-function > $(CI_OUT)/eco1_function.log 2>&1; \
-	  echo $$? > $(CI_OUT)/eco1_function.status; } & \
-	$(MAKE) --no-print-directory ci-release; status=$$?; wait; \
-	cat $(CI_OUT)/eco1_function.log; \
-	test $$status -eq 0 && test "$$(cat $(CI_OUT)/eco1_function.status)" = 0
+	{ $(MAKE) --no-print-directory ci-r11-function > $(CI_OUT)/r11_function.log 2>&1; \
+	  echo $$? > $(CI_OUT)/r11_function.status; } & \
+	$(MAKE) --no-print-directory ci-r2; status=$$?; wait; \
+	cat $(CI_OUT)/r11_function.log; \
+	test $$status -eq 0 && test "$$(cat $(CI_OUT)/r11_function.status)" = 0
+	$(MAKE) --no-print-directory dcss
 	$(MAKE) --no-print-directory eco1-except-check
 
-ci-eco1-function:
+ci-r11-function:
+	signoff run signoff/slot.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot
 	signoff run signoff/dcss_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss_eco1
 
-ci-release:
-	signoff run signoff/slot.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot
-	signoff run signoff/dcss.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss
-	$(MAKE) --no-print-directory ci-place
-	$(MAKE) --no-print-directory dcss
-	$(MAKE) --no-print-directory check-slot check-dcss
-	$(MAKE) --no-print-directory equiv-slot equiv-dcss EQUIV_STAGE=6_final.odb
-	signoff run signoff/slot.toml --early $(BUILD)/slot/results/3_place.def -j $(THREADS) --out $(CI_OUT)/slot.early
-	signoff run signoff/dcss.toml --early $(BUILD)/dcss/results/3_place.def -j $(THREADS) --out $(CI_OUT)/dcss.early
-	$(MAKE) --no-print-directory layout-checks
+# The top's early run reads the slot's stage views, since CI makes no
+# sign-off run of the slot whose extraction the delivered views need.
+ci-r2:
+	signoff run signoff/slot_r2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot_r2
+	signoff run signoff/dcss_r2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss_r2
+	$(MAKE) --no-print-directory ci-place-r2
+	$(MAKE) --no-print-directory slot_r2 place-dcss_r2
+	$(MAKE) --no-print-directory r2-floorplan-checks
+	$(MAKE) --no-print-directory equiv-slot_r2 EQUIV_STAGE=6_final.odb
+	$(MAKE) --no-print-directory equiv-dcss_r2 EQUIV_STAGE=3_place.odb
+	signoff run signoff/slot_r2.toml --early $(BUILD)/slot_r2/results/3_place.def -j $(THREADS) --out $(CI_OUT)/slot_r2.early
+	signoff run signoff/dcss_r2.toml --early $(BUILD)/dcss_r2/results/3_place.def -D slot_views=$(R2_SLOT_RESULTS) \
+	  -j $(THREADS) --out $(CI_OUT)/dcss_r2.early
+	$(MAKE) --no-print-directory r2-layout-checks
 
 # ==========================================================================
 # Stage work

@@ -127,3 +127,49 @@ E6     The rule did not say when the timer ticks,    minor     Stated in the pla
        judges, or whether a waiting lane is
        ``BUSY``
 =====  ============================================  ========  ==============================================  ================================================
+
+5 Before release 2.0
+====================
+
+Release 1.1 was read as a block is read before its production tape-out,
+and release 2.0's plan was then read for faults of its own. The findings
+are listed below with the run or test that covers each.
+
+=====  ============================================  ========  ==============================================  ================================================
+Id     Failing case                                  Severity  Fix                                             Covered by
+=====  ============================================  ========  ==============================================  ================================================
+F1     Neither level holds a spare gate, so any      serious   Spare clusters at both levels, placed after     ``make spares-check`` on both final layouts
+       later fix, however small, needs every mask              global placement and held through repair,       (counts, 150 and 300 um distances, tie fanout),
+       again                                                   tree and routing (plan 8.4)                     seen to fail without one cluster
+                                                                                                               (``spares-check-fail``); run 17
+F2     The top's Metal5 and TopMetal1 over the       serious   Each level extracted with the other's wires     ``make incontext``: release 1.1 in run 16,
+       slots couple to the slots' wiring, which                and timed flat in both modes and corners; the   release 2.0 in ``make signoff``;
+       neither level's extraction sees                         top keeps Metal5 off the slots' spine-side      ``incontext-fail``
+                                                               SRAMs, which no extraction models (plan 8.3)
+F3     The top was signed off against slot timing    moderate  The top's sign-off, its views and flat timing   ``signoff/dcss_r2.toml`` names
+       views from the slot's layout flow, 0.03 to              read the slot views written on the slot's       ``build/slot_r2/delivered``, which
+       0.07 ns faster at the outputs than the views            sign-off extraction, the ones handed off        ``make slot_r2-delivered`` writes only from a
+       handed off                                                                                              passed slot run on the current layout
+F4     ECO 1's copied logic behind the frame-length  moderate  The aligner registers the frame length beside   ``+test=hreset +then=frame_length``, which fails
+       compare gave away 0.37 ns of the top's                  itself, and a new length takes effect at the    on release 1.1 (``SLIP 1111``) and on the
+       setup; the 2.5 mm wire from the register file           end of the running frame (plan 5.4, interface   spoiled copy of ``r2-frame-length-fail``; the
+       ended in logic                                          7.2)                                            top's setup goal of +0.40 ns
+F5     A stage whose input was missing was stamped   moderate  The stage macro stops on a missing input        ``make stage-missing-fail``
+       as current, and the stamp skipped the inputs            before the stamp is read, in every stage of
+       after the missing one, so a check that could            the released builds and release 2.0
+       not run passed
+F6     A spare flip-flop with a tied clock is        serious   Spare flops are joined to the clock net of      the sign-off's ``constrained`` and ``clocks``
+       unclocked, which the ``constrained`` check              the nearest ungated register before the tree    checks; ``spares-check`` (every spare flop on a
+       and the placed-design check fail                        is built and become its leaves                  clock net)
+F7     The spares and their tie cells push the       minor     The floorplan check judges the logic without    ``check-slot_r2`` (56.7% and 0.85%); the released
+       placed slot past the floorplan check's 57%              the spares and reports them as a figure of      check fails on the unfiltered slot (57.5%, run 17)
+                                                               their own
+F8     The released builds had no recorded hashes,   minor     Run 15 records the SHA-256 of each final DEF    run 15; the rebuild at the end of run 19
+       so a rebuild could not be shown the same                and netlist of release 1.1 from a clean clone
+F9     The spine cannot hold its 860 signals, so     minor     The rule keeps the top's routes: Metal5 is      run 17 (routing with no violation); in-context
+       about 620 must cross the slots on Metal5; a             kept off only the SRAMs, and the in-context     timing of release 2.0
+       rule that kept the slots free would not route           timing checks the rest
+F10    The 150 um rule at the top, whose cells are   minor     Accepted: 787 spares, 5% of the top's cells,    run 17
+       spread thinly, takes about 80 clusters, not             and 43 spare flops, some on leaves of their
+       the 2% planned                                          own
+=====  ============================================  ========  ==============================================  ================================================

@@ -14,14 +14,13 @@ which holds four copies of the hardened partition ``slot`` (1189.44 x
 876.96 um, three SRAM macros each). ``make views`` writes the views below
 from the final databases of both levels into ``build/views``, reads each
 one back and lists every file with its size, SHA-256 hash, source and
-commit in ``build/views/MANIFEST.tsv``. The top's views can also be built
-from another layout and sign-off run of the top, and keep the file names
-below. Release 1.1 is delivered so: ``make signoff`` ends with the views of
-release 1.0's slot and of the top of functional ECO 1, from its layout
-(``build/dcss_eco1``) and its sign-off run (``signoff/dcss_eco1.toml``).
-The ECO keeps the outline, the pins, the clock trees and the placement of
-release 1.0's cells. In the
-table, LEVEL stands for ``slot`` and ``dcss``.
+commit in the folder's ``MANIFEST.tsv``. Release 2.0 is delivered from
+``make signoff``, which writes the views of both levels of release 2.0
+(``build/slot_r2``, ``build/dcss_r2`` and their sign-off runs) into
+``build/views_r2``, with each level's spare-cell list (section 10).
+``make signoff-r11`` writes release 1.1's views into ``build/views``:
+release 1.0's slot and the top of functional ECO 1. In the table, LEVEL
+stands for ``slot`` and ``dcss``.
 
 =================  ==================================  ============================================================
 View               Files                               How it is built
@@ -46,8 +45,10 @@ timing             ``LEVEL_slow.lib``,                 a timing model of the fin
                    ``LEVEL_fast.lib``                  source latency to the chip. One session a corner, on that
                                                        corner's SPEF view and the functional constraints without
                                                        ``set_driving_cell``. The top's model is written on the
-                                                       slot's timing views from the slot's layout flow, which the
-                                                       top's sign-off run read.
+                                                       slot's delivered timing views, which the top's sign-off
+                                                       run and flat timing also read (from release 2.0; release
+                                                       1.1's top read the slot's views from its layout flow,
+                                                       0.03 to 0.07 ns faster at the outputs).
 constraints        ``LEVEL_func.sdc``,                 the mode's SDC from ``constraints/``, read with the built
                    ``LEVEL_shift.sdc``                 tree and all three corners and written again by the timer,
                                                        so that each port budget names its reference register
@@ -409,3 +410,32 @@ be enabled before its PHY delivers a clock: it waits for its write pointer
 to move and tracks for at least one full timer period from then on
 (specification, section 5.3). Release 1.0 needs the lane clocks running
 before the lanes are enabled.
+
+10 Spare cells and metal-only changes
+=====================================
+
+From release 2.0 both levels carry spare cells in their base layers: 501
+in each slot and 787 at the top, in clusters of one inverter, buffer,
+NAND2, NOR2, AND-OR-invert, OR-AND-invert, multiplexer and exclusive-or,
+some with a scan flip-flop (specification, section 8.4). Every logic cell
+has each gate type within 150 um and a spare flop within 300 um.
+``make views`` delivers each level's list, ``LEVEL_spares.csv``, which
+gives for each spare and tie cell its instance (named by its cluster),
+cell type and kind, location and orientation, and the tie net of each
+input. The manifest
+reads and hashes the lists with the other views.
+
+A later functional fix uses these cells and changes metal and vias alone.
+Such a change may rewire the spares' inputs and outputs and any signal net
+on Metal1 to TopMetal1 (Metal1 to Metal4 inside a slot, whose abstract
+leaves the layers above to the top), and must keep every cell, fill and tap
+cell where it is, the supply grids and the clock trees. A spare gate's input
+is freed by cutting it from its tie net; a tie net whose inputs are all
+freed can stay. A spare flop is already clocked by a leaf of its level's
+tree, with its reset, scan enable and scan input tied low: the change
+connects its reset to the domain's reset and its scan pins into a chain or
+leaves them tied. Its sign-off is configured as an ECO of its release with
+``[frozen]`` ``keep`` holding ``base_layers`` (the same cells in the same
+places, fill too), ``ports``, ``pins``, ``pin_order``, ``outline`` and
+``clock_tree``, the start database being the release's final DEF, and the
+same locked limits.

@@ -464,6 +464,99 @@ other than TopMetal2 power. The top routes signals on Metal2 to TopMetal1,
 with its grid on TopMetal1 and TopMetal2 and the partitions joined from
 TopMetal2.
 
+8.3 Routing over the slots
+--------------------------
+
+About 860 signals run along the spine, whose 49 um hold about 230
+horizontal tracks, and TopMetal1 runs vertically, so about 620 of them
+cross the partitions on Metal5, over the partitions' Metal2 to Metal4
+routing. Neither level's extraction sees the other's wires, so the top's
+flat timing is repeated with each level extracted with the other's wires
+(the in-context timing). On release 1.1 the other level added 1.4% to 2.5%
+to the slot nets' capacitance, at most 0.012 pF a net, and 5.6% to the
+top's, at most 0.139 pF a net, on the spine's repeater nets (run 16). The
+slots' setup moved by 7 ps at most and their hold not at all; the top's
+setup moved by up to 0.26 ns on paths with 0.7 ns left, its hold by 16 ps
+and the core clock's skew by 43 ps, all within their limits. The coupling
+that the extraction sees therefore needs no band kept free and no spacing
+or shield, and it is checked for every release by the in-context timing.
+
+What the extraction cannot see is the inside of an SRAM. The partition's
+``u_int_state`` lies along the spine edge and fills 703 um of its width,
+and 38 to 61 mm of the top's Metal5 ran over it in release 1.1, above its
+bit lines and sense amplifiers. From release 2.0 the top keeps Metal5 off
+each ``u_int_state`` and 2 um round it, with one Metal5 obstruction a
+partition set before global routing, and crosses the partition beside the
+macro. Metal5 keeps 703 um x 141 um free over each of the four
+partitions; the top's Metal5 within 500 um of the spine edge, where 97% to
+100% of it lay, keeps ample room.
+
+8.4 Spare cells
+---------------
+
+Both levels carry spare cells from release 2.0 on, so that a later
+functional fix can be made in metal alone. A cluster holds one of each
+gate type below, and clusters chosen to cover the flops' distance also a
+flip-flop. The types are listed with the reason for each.
+
+==================  ========================================================
+Cell                Reason
+==================  ========================================================
+sg13g2_inv_2        an inverter for any polarity fix; x2 drives up to
+                    150 um of wire each way
+sg13g2_buf_2        a repeater on a long ECO net, or a hold or slew repair
+sg13g2_nand2_2      the basic gate of a restructured cone; x2 for long wires
+sg13g2_nor2_2       x2 restores the NOR's weak rising edge
+sg13g2_a21oi_1      AND-OR-invert, to add a term to an existing function
+sg13g2_o21ai_1      OR-AND-invert, the dual; the only size in the kit
+sg13g2_mux2_1       a select between an old and a new value
+sg13g2_xor2_1       a parity, compare or polarity change; the only size
+sg13g2_sdfrbpq_1    the design's own flop with scan, so that a flop taken
+                    into use can join a chain
+==================  ========================================================
+
+Every spare input is tied through ``sg13g2_tielo`` cells, at most 7 inputs
+a tie cell against the kit's fanout limit of 8. A spare flop's reset is
+tied low, so that it holds 0 from power-up whatever its clock does. Its
+clock pin is joined, before the clock tree is built, to the clock net of
+the nearest ungated register of its level, so that the tree builder makes
+it a leaf of that tree within the leaf fanout of 8. Spare outputs are
+open. The spares are placed after global placement, once the scan chains
+are stitched, on legal sites and fixed, and the gates and tie nets are set
+``dont_touch``. A flop keeps no ``dont_touch``, which would stop the tree
+builder, and no repair changes a flop that has no timed path.
+
+The clusters are placed from the global placement. A lattice of clusters
+covers every cell, port and macro pin, and both L-shaped routes of every
+connection longer than 120 um, within 120 um, so that each logic cell has
+every gate type within 150 um once detailed placement, repair and the tree
+have moved and added cells. The flops cover every cell within 270 um, for
+300 um at the end. Extra clusters go where later changes are likeliest: in
+the slot by the oscillators and mixers, the filters' control and the
+coefficient access, at the top by the lane aligner, the register file and
+the crossbar. The slot's minimum of 500 spares sets its count. At the top
+the 150 um rule sets it: the top's cells and repeaters spread thinly over
+its west and east regions and the spine, so the lattice alone takes about
+80 clusters, 5% of the top's cells rather than 2%. The figures of release
+2.0 are given below (run 17).
+
+======================================  ==============  ==============
+Figure                                  Slot            Top
+======================================  ==============  ==============
+clusters (lattice and extra)            58 (35 + 23)    93 (81 + 12)
+spare gates, each of 8 types            58              93
+spare flops                             37              43
+spares in all (minimum)                 501 (500)       787 (250)
+tie cells, largest fanout               174, 7          279, 7
+largest distance to each gate type      127.3 um        129.2 um
+largest distance to a spare flop        223.4 um        241.1 um
+area of spares and ties                 8,769 um2       13,024 um2
+======================================  ==============  ==============
+
+The floorplan check holds the placed slot's logic, without the spares and
+their tie cells, to 52% +- 5% (56.7%), and reports the spares and ties as a
+figure of their own (0.85% of the core); at the top they take 0.20%.
+
 9 Clock, power and scan
 =======================
 
