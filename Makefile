@@ -207,6 +207,7 @@ signoff: r2
 	signoff run signoff/dcss_r2.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory r2-own-checks
 	$(MAKE) --no-print-directory r2-views
+	$(MAKE) --no-print-directory r2-pictures
 
 # Release 1.0's levels, ECO 1's top on release 1.0's routed top, the
 # project's own checks of both tops and the hand-off views of release 1.1

@@ -217,7 +217,36 @@ enable and the clock start, fails (run 12). Case 13 also fails on a copy of
 the patched RTL without the bound of one held tick, whose lanes are not up
 after three periods.
 
-4.2 Slot coefficient port
+4.2 Release 2.0
+---------------
+
+Release 2.0 adds a second patch to the testbench, after ECO 1's, with the
+run ``frame_length``, which changes the frame length in traffic. It runs
+after ``hreset``, the shortest run, in one simulation
+(``+test=hreset +then=frame_length``), so that sign-off still takes twelve
+runs and ``hreset`` keeps its own checks. The lane sources can change their
+frame length at a frame start. A frame of 2048 words is two copies of the
+case's frame of 1024 words with one marker, so the case's expected output
+still holds bit for bit. The lanes have no wander, because the last step
+uses a tracking window of 64 cycles. The steps are listed below.
+
+=====  ==============================================================  ==============================================
+Step   Action                                                          Checks
+=====  ==============================================================  ==============================================
+1      all four slots running; ``FRAME_LEN`` written during the last   output bit-exact, lanes up with no ``SLIP`` or
+       frame of 1024 words, the sources changed to 2048 words at the   ``UNFIT``, latency unchanged
+       next frame, then back to 1024 the same way
+2      ``FRAME_LEN`` set to 2048 while the sources stay at 1024        ``SLIP`` on every lane, the lanes stay up
+3      the sources changed to 2048 and a realign command written       lanes up at 2048 words, output bit-exact
+4      lanes disabled, sources and ``FRAME_LEN`` back to 1024, lanes   lanes up before the old frame would have
+       enabled                                                         ended, with no ``SLIP``
+=====  ==============================================================  ==============================================
+
+Release 1.1, which takes a new length at once, fails step 1 with ``SLIP``
+on every lane. ``make r2-frame-length-fail`` shows the run failing on a
+copy of the release 2.0 RTL whose frame-length copy never reloads.
+
+4.3 Slot coefficient port
 -------------------------
 
 The register file never passes a coefficient request to an enabled slot,
@@ -263,6 +292,19 @@ equivalence                     ``make equiv-slot``,          final netlists aga
 flat timing                     ``make flat-timing``          Gray pointer delay and spread, clock  a missing input or
                                                               insertion and skew over both levels,  section fails
                                                               at both corners
+in-context timing (release      ``make r2-incontext``         each level extracted with the other   ``make incontext-fail``
+2.0)                                                          level's wires and without, slack in
+                                                              both modes and corners, clock and
+                                                              Gray figures, as flat timing
+spare cells (release 2.0)       ``make r2-spares-checks``     count of each type, 150 um to each    ``make
+                                                              gate type and 300 um to a flop from   spares-check-fail``
+                                                              every logic cell, tie fanout, flop
+                                                              clocks
+floorplan with spares           ``make check-slot_r2``,       the released floorplan check on the   ``make check-fail``
+(release 2.0)                   ``make check-dcss_r2``        layout without spares and ties, and
+                                                              their own utilization
+stage inputs                    every stage of the make       a missing input stops the stage       ``make
+                                files                                                               stage-missing-fail``
 ==============================  ============================  ====================================  ======================
 
 6 Mutant survivors
@@ -273,7 +315,7 @@ the patched testbench and RTL. The survivors of its draws are listed below with 
 testbench cannot reach it. Each mutant was applied by hand to a copy of the
 RTL and seen to fail the run named, while the unchanged RTL passes every
 run. The slot's coefficient port is also tested by a testbench of the slot
-alone (section 4.2), which catches the first of its two mutants. The second
+alone (section 4.3), which catches the first of its two mutants. The second
 passes every run of both testbenches.
 
 =========================  ===================================  ==================================================  ================

@@ -241,8 +241,15 @@ r2-own-checks: r2
 # their own; the top's views are written on the delivered slot views that
 # its sign-off read. The spare lists of both levels join the manifest.
 R2_VIEWS      := $(BUILD)/views_r2
+
+# Besides the released allowance, the timer warns (STA-0106) once for each
+# open output of a spare cell when the parasitics check looks up its net,
+# which does not exist.
+R2_VIEWS_WARNINGS := STA-3793\|STA-0106
+R2_VIEWS_FILES = $(VIEWS_FILES) slot_spares.csv dcss_spares.csv
 R2_VIEWS_LIBS  = $(foreach corner,$(VIEWS_CORNERS),$(R2_SLOT_DELIVERED)/slot_$(corner).lib)
-R2_VIEWS_ARGS  = VIEWS=$(R2_VIEWS) slot_VIEWS_BUILD=slot_r2 slot_VIEWS_SIGNOFF=slot_r2 \
+R2_VIEWS_ARGS  = VIEWS=$(R2_VIEWS) VIEWS_CHECK_WARNING_ALLOWED='$(R2_VIEWS_WARNINGS)' \
+                 slot_VIEWS_BUILD=slot_r2 slot_VIEWS_SIGNOFF=slot_r2 \
                  dcss_VIEWS_BUILD=dcss_r2 dcss_VIEWS_SIGNOFF=dcss_r2 dcss_VIEWS_SLOT_LIBS="$(R2_VIEWS_LIBS)" \
                  $(foreach corner,$(VIEWS_CORNERS),dcss_VIEWS_LIBS_$(corner)="$(VIEWS_STD_LIB_$(corner)) $(R2_SLOT_DELIVERED)/slot_$(corner).lib")
 
@@ -254,4 +261,33 @@ r2-views: r2
 	  cp $(BUILD)/$${level}_r2/spares.csv $(R2_VIEWS)/$${level}_spares.csv && \
 	  printf '%s\t%s\n' $${level}_spares.csv $(BUILD)/$${level}_r2/results/6_final.def >> $(R2_VIEWS)/logs/$${level}_sources.tsv || exit 1; \
 	done
-	$(MAKE) --no-print-directory views-manifest $(R2_VIEWS_ARGS) VIEWS_FILES="$(VIEWS_FILES) slot_spares.csv dcss_spares.csv"
+	cat $(foreach level,$(VIEWS_LEVELS) blackbox,$(R2_VIEWS)/logs/$(level)_sources.tsv) > $(R2_VIEWS)/logs/sources.tsv
+	python3 scripts/views_manifest_r2.py $(R2_VIEWS) $(R2_VIEWS)/logs/sources.tsv $(R2_VIEWS_FILES) \
+	  > $(R2_VIEWS)/logs/MANIFEST.tsv
+	mv $(R2_VIEWS)/logs/MANIFEST.tsv $(R2_VIEWS)/MANIFEST.tsv
+	column -t -s "$$(printf '\t')" $(R2_VIEWS)/MANIFEST.tsv
+
+# The spare list must be read back against the netlist: a list without
+# its last row fails.
+.PHONY: r2-views-check-fail
+r2-views-check-fail:
+	rm -rf $(R2_VIEWS)/logs/fail_spares && mkdir -p $(R2_VIEWS)/logs/fail_spares
+	cp $(R2_VIEWS)/slot.v $(R2_VIEWS)/logs/fail_spares/slot.v
+	sed '$$d' $(R2_VIEWS)/slot_spares.csv > $(R2_VIEWS)/logs/fail_spares/slot_spares.csv
+	! python3 scripts/views_manifest_r2.py $(R2_VIEWS)/logs/fail_spares $(R2_VIEWS)/logs/sources.tsv slot_spares.csv \
+	  2> $(R2_VIEWS)/logs/fail_spares/log
+	grep 'which the list leaves out' $(R2_VIEWS)/logs/fail_spares/log
+
+# ==========================================================================
+# Pictures
+# ==========================================================================
+# The final layouts with their spare cells highlighted, for runs/.
+.PHONY: r2-pictures
+r2-pictures:
+	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(SC_LEF) $(slot_MACRO_LEFS)" DEF=$(BUILD)/slot_r2/results/6_final.def \
+	  AREA="0 0 1189.44 876.96" WIDTH=1200 IMAGE=$(BUILD)/slot_r2/spares.png \
+	  openroad -gui -no_init -no_splash scripts/spares_picture.tcl > $(BUILD)/slot_r2/logs/spares_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen LEFS="$(R2_TOP_VIEW_LEFS)" DEF=$(BUILD)/dcss_r2/results/6_final.def \
+	  AREA="0 0 3651.36 1825.74" WIDTH=1600 IMAGE=$(BUILD)/dcss_r2/spares.png \
+	  openroad -gui -no_init -no_splash scripts/spares_picture.tcl > $(BUILD)/dcss_r2/logs/spares_picture.log 2>&1
+	test -s $(BUILD)/slot_r2/spares.png && test -s $(BUILD)/dcss_r2/spares.png

@@ -25,6 +25,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/r2/dcss_global_route.tcl
 export R2_SLOT_DEF          = $(SLOT)/6_final.def
 export R2_SRAM_LEF          = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 export R2_SRAM_MARGIN       = 2.0
+export PRE_FINAL_REPORT_TCL = $(REPO)/flow/r2/dcss_final.tcl
 
 # --------------------------------------------------------------------------
 # ECO on the routed layout
