@@ -172,4 +172,9 @@ F9     The spine cannot hold its 860 signals, so     minor     The rule keeps th
 F10    The 150 um rule at the top, whose cells are   minor     Accepted: 787 spares, 5% of the top's cells,    run 17
        spread thinly, takes about 80 clusters, not             and 43 spare flops, some on leaves of their
        the 2% planned                                          own
+F11    Release 2.0's chains end lane 0's first       minor     Open: within the limits of 6.0 and 1.5 ns; the  in-context timing, run 18; README
+       chain on the Gray pointer's bit 0 register,             released stitching chooses chain ends by
+       whose net then also runs to ``scan_out[16]``:           place, and only a synchronizer's first stage
+       lane 0's Gray delay 0.807 ns and spread                 is barred
+       0.446 ns at the slow corner
 =====  ============================================  ========  ==============================================  ================================================

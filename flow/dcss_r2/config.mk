@@ -28,6 +28,13 @@ export R2_SRAM_MARGIN       = 2.0
 export PRE_FINAL_REPORT_TCL = $(REPO)/flow/r2/dcss_final.tcl
 
 # --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+# Release 1.0's hook, then the blockage slabs between fixed clock cells
+# that only a filler could use are removed.
+export POST_CTS_TCL = $(REPO)/flow/r2/dcss_post_cts.tcl
+
+# --------------------------------------------------------------------------
 # ECO on the routed layout
 # --------------------------------------------------------------------------
 export ECO_HOLD_MARGIN = 0.07
