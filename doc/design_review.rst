@@ -177,4 +177,13 @@ F11    Release 2.0's chains end lane 0's first       minor     Open: within the 
        whose net then also runs to ``scan_out[16]``:           place, and only a synchronizer's first stage
        lane 0's Gray delay 0.807 ns and spread                 is barred
        0.446 ns at the slow corner
+F12    The top's placement blockages, cut round the  serious   The final stage removes the slabs narrower      the sign-off's ``drc`` check of the top (NW.b
+       fixed clock cells, leave slabs of one or two            than 2 um, after every repair and the ECO, and  failed at two places in the first clean run);
+       sites between two of them that no filler may            fills them                                      run 18
+       enter, so their N-wells stand 0.62 um apart
+       (NW.b), which only the full DRC of the GDS
+       finds
+F13    Slabs removed after the tree let the timing   moderate  As F12: the slabs go only after the last        ``spares-check`` on the top's final layout
+       and limit repairs place buffers in the                  placement of the flow, so no logic cell stands  (856 um to a spare gate, 1,039 um to a spare
+       spine, far from any spare cell                          where the spares do not reach                   flop, in the second clean run); run 18
 =====  ============================================  ========  ==============================================  ================================================

@@ -25,14 +25,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/r2/dcss_global_route.tcl
 export R2_SLOT_DEF          = $(SLOT)/6_final.def
 export R2_SRAM_LEF          = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 export R2_SRAM_MARGIN       = 2.0
+# The final stage also removes the blockage slabs between fixed clock
+# cells that only a filler could use, and fills them; the flow clears
+# FILL_CELLS at that stage, so the list goes under a name of its own.
 export PRE_FINAL_REPORT_TCL = $(REPO)/flow/r2/dcss_final.tcl
-
-# --------------------------------------------------------------------------
-# Clock tree
-# --------------------------------------------------------------------------
-# Release 1.0's hook, then the blockage slabs between fixed clock cells
-# that only a filler could use are removed.
-export POST_CTS_TCL = $(REPO)/flow/r2/dcss_post_cts.tcl
+export R2_FILL_CELLS        = $(FILL_CELLS)
 
 # --------------------------------------------------------------------------
 # ECO on the routed layout
