@@ -35,6 +35,24 @@ dcss_eco1,setup_slack_ns,0.130447
 dcss_eco1,synth_cells,8093
 dcss_eco1,timed_endpoints,14165
 dcss_eco1,wire_length_um,2.91174e+06
+dcss_r2,bench_cycles,10437
+dcss_r2,bench_lane_latency_cycles,2.263
+dcss_r2,bench_output_rate,1
+dcss_r2,bench_workload_end_ns,77687
+dcss_r2,bench_workload_start_ns,39093
+dcss_r2,cell_area_um2,290729
+dcss_r2,core_area_um2,6.54727e+06
+dcss_r2,die_area_um2,6.66643e+06
+dcss_r2,excepted_endpoints,1818
+dcss_r2,exceptions,18
+dcss_r2,hold_slack_ns,0.094842
+dcss_r2,max_delays_ns,6
+dcss_r2,period_ns,7.5
+dcss_r2,power_mw,107.142
+dcss_r2,setup_slack_ns,0.838271
+dcss_r2,synth_cells,8174
+dcss_r2,timed_endpoints,14357
+dcss_r2,wire_length_um,3.06798e+06
 slot,bench_cycles,10437
 slot,bench_lane_latency_cycles,2.263
 slot,bench_output_rate,1
@@ -52,3 +70,20 @@ slot,setup_slack_ns,0.576751
 slot,synth_cells,22953
 slot,timed_endpoints,8438
 slot,wire_length_um,978415
+slot_r2,bench_cycles,10437
+slot_r2,bench_lane_latency_cycles,2.263
+slot_r2,bench_output_rate,1
+slot_r2,bench_workload_end_ns,77687
+slot_r2,bench_workload_start_ns,39093
+slot_r2,cell_area_um2,364994
+slot_r2,core_area_um2,1.02575e+06
+slot_r2,die_area_um2,1.04309e+06
+slot_r2,excepted_endpoints,0
+slot_r2,exceptions,4
+slot_r2,hold_slack_ns,0.102746
+slot_r2,period_ns,7.5
+slot_r2,power_mw,22.688
+slot_r2,setup_slack_ns,0.761153
+slot_r2,synth_cells,22953
+slot_r2,timed_endpoints,8438
+slot_r2,wire_length_um,979845
