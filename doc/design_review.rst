@@ -152,8 +152,8 @@ F3     The top was signed off against slot timing    moderate  The top's sign-of
        handed off                                                                                              passed slot run on the current layout
 F4     ECO 1's copied logic behind the frame-length  moderate  The aligner registers the frame length beside   ``+test=hreset +then=frame_length``, which fails
        compare gave away 0.37 ns of the top's                  itself, and a new length takes effect at the    on release 1.1 (``SLIP 1111``) and on the
-       setup; the 2.5 mm wire from the register file           end of the running frame (plan 5.4, interface   spoiled copy of ``r2-frame-length-fail``; the
-       ended in logic                                          7.2)                                            top's setup goal of +0.40 ns
+       setup; the 2.5 mm wire from the register                end of the running frame (plan 5.4, interface   spoiled copy of ``r2-frame-length-fail``; the
+       file ended in logic                                     7.2)                                            top's setup goal of +0.40 ns
 F5     A stage whose input was missing was stamped   moderate  The stage macro stops on a missing input        ``make stage-missing-fail``
        as current, and the stamp skipped the inputs            before the stamp is read, in every stage of
        after the missing one, so a check that could            the released builds and release 2.0
@@ -168,15 +168,17 @@ F8     The released builds had no recorded hashes,   minor     Run 15 records th
        so a rebuild could not be shown the same                and netlist of release 1.1 from a clean clone
 F9     The spine cannot hold its 860 signals, so     minor     The rule keeps the top's routes: Metal5 is      run 17 (routing with no violation); in-context
        about 620 must cross the slots on Metal5; a             kept off only the SRAMs, and the in-context     timing of release 2.0
-       rule that kept the slots free would not route           timing checks the rest
+       rule that kept the slots free would not                 timing checks the rest
+       route
 F10    The 150 um rule at the top, whose cells are   minor     Accepted: 787 spares, 5% of the top's cells,    run 17
        spread thinly, takes about 80 clusters, not             and 43 spare flops, some on leaves of their
        the 2% planned                                          own
 F11    Release 2.0's chains end lane 0's first       minor     Open: within the limits of 6.0 and 1.5 ns; the  in-context timing, run 18; README
        chain on the Gray pointer's bit 0 register,             released stitching chooses chain ends by
-       whose net then also runs to ``scan_out[16]``:           place, and only a synchronizer's first stage
-       lane 0's Gray delay 0.807 ns and spread                 is barred
-       0.446 ns at the slow corner
+       whose net then also runs to                             place, and only a synchronizer's first stage
+       ``scan_out[16]``: lane 0's Gray delay                   is barred
+       0.807 ns and spread 0.446 ns at the slow
+       corner
 F12    The top's placement blockages, cut round the  serious   The final stage removes the slabs narrower      the sign-off's ``drc`` check of the top (NW.b
        fixed clock cells, leave slabs of one or two            than 2 um, after every repair and the ECO, and  failed at two places in the first clean run);
        sites between two of them that no filler may            fills them                                      run 18

@@ -115,6 +115,22 @@ Clock          Slow corner: mean, latest  Fast corner: mean, latest  Source     
 ``hclk``       0.86, 0.86 ns              0.36, 0.36 ns              flat timing, run 13  none
 =============  =========================  =========================  ===================  =============
 
+Release 2.0 has a tree of its own. Its figures come from the in-context
+timing of run 18, which extracts each level with the other's wires; the
+mean is over the top's registers in functional mode, and the latest over
+every register and SRAM clock pin in either mode.
+
+=============  =========================  =========================  ===================  =============
+Clock          Slow corner: mean, latest  Fast corner: mean, latest  Source               Limit, latest
+=============  =========================  =========================  ===================  =============
+``core_clk``   2.53, 2.71 ns              1.08, 1.24 ns              in context, run 18   5.1 ns
+``lane0_clk``  1.09, 1.13 ns              0.47, 0.48 ns              in context, run 18   2.7 ns
+``lane1_clk``  1.24, 1.28 ns              0.52, 0.54 ns              in context, run 18   2.7 ns
+``lane2_clk``  1.08, 1.13 ns              0.45, 0.47 ns              in context, run 18   2.7 ns
+``lane3_clk``  1.33, 1.40 ns              0.58, 0.61 ns              in context, run 18   2.7 ns
+``hclk``       0.97, 0.99 ns              0.38, 0.39 ns              in context, run 18   none
+=============  =========================  =========================  ===================  =============
+
 Inside the block the core clock runs from its pin on the south edge up a
 fixed trunk and an H-tree to the four slots and to two taps for the top's
 own registers, as the specification gives in section 9.1.
@@ -332,12 +348,15 @@ Level                               Limit       Measured (%)           Source
 ==================================  ==========  =====================  ==============================
 ``slot``, from its TopMetal1 pins   1.5%        0.022                  sign-off, run 10
 ``dcss``, from its TopMetal2 pins   1.5%        0.157                  sign-off, runs 10 and 13
+``slot``, release 2.0               1.5%        0.023                  sign-off, run 18
+``dcss``, release 2.0               1.5%        0.083                  sign-off, run 18
 ==================================  ==========  =====================  ==============================
 
 The chip's own drop to the block's TopMetal2 pins adds to these figures.
 The hand-off leaves the chip 1.5% per rail, counted at the block's supply
 pins. With it, a cell in a slot sees at most 1.5% + 0.157% + 0.022% =
-1.68% per rail (runs 10 and 13), within the specification's 3%.
+1.68% per rail (runs 10 and 13), within the specification's 3%; in release
+2.0, 1.5% + 0.083% + 0.023% = 1.61% (run 18).
 
 8 Scan test
 ===========
@@ -400,7 +419,14 @@ Gray pointer delay, launch clock    6.0 ns      0.40 ns                    0.16 
 pin to synchronizer D
 Gray pointer spread over the five   1.5 ns      0.09 ns                    0.03 ns                    flat timing, runs 10 and 13
 bits' arrivals
+Release 2.0: Gray pointer delay     6.0 ns      0.81 ns                    0.29 ns                    in context, run 18
+Release 2.0: Gray pointer spread    1.5 ns      0.45 ns                    0.14 ns                    in context, run 18
 ==================================  ==========  =========================  =========================  ================================
+
+In release 2.0 lane 0's first scan chain ends on its Gray pointer's bit 0
+register, whose net then also runs to ``scan_out[16]``; that bit sets
+lane 0's delay and spread, and the other lanes stay within 0.41 and
+0.05 ns at the slow corner (design review, F11).
 
 Every testbench run checks that ``SLIP`` and ``UNFIT`` are clear at the end
 of each section (verification plan, section 4). Sign-off's runs of the

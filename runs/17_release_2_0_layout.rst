@@ -118,3 +118,8 @@ SRAMs too, whose GDS held the slots' shapes; the final stage of the top now
 removes those four obstructions before the database is written, and the
 DEFs did not change. They also found the timer warning once for each open
 spare output in the parasitics check, which release 2.0's views allow.
+
+The first clean ``make signoff`` then found two N-well spacing markers in
+the top, and its second attempt a buffer far from any spare; both were
+fixed in the top's final stage (run 18; design review, F12 and F13). The
+slot and the figures above did not change.

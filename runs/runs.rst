@@ -45,4 +45,13 @@ Run    Level and commit            Stage        WNS       TNS        Hold      O
 14     dcss_eco1, 80dcefc          release      +0.130    0          +0.058    0         0      6.67         14_release_1_1.rst
 15     slot and tops, 80dcefc      rebuilt      --        --         --        --        --     --           15_release_1_1_rebuild.rst
 16     dcss_eco1 in context        flat timing  +0.130    0          +0.051    --        --     6.67         16_incontext_r11.rst
+17     slot_r2, c12b872            trial        +0.761    0          +0.103    0         0      1.04         17_release_2_0_layout.rst
+17     dcss_r2, c12b872            trial        +0.838    0          +0.095    0         --     6.67         17_release_2_0_layout.rst
+18     dcss_r2, 3679e75            sign-off     +0.838    0          +0.095    0         2      6.67         18_release_2_0_signoff.rst
+18     dcss_r2, 97836ff            own checks   +0.908    0          +0.101    0         0      6.67         18_release_2_0_signoff.rst
+18     slot_r2, bc62772            sign-off     +0.761    0          +0.103    0         0      1.04         18_release_2_0_signoff.rst
+18     dcss_r2, bc62772            sign-off     +0.838    0          +0.095    0         0      6.67         18_release_2_0_signoff.rst
+18     dcss_r2 in context          flat timing  +0.752    0          +0.102    --        --     6.67         18_release_2_0_signoff.rst
+19     slot_r2, 76685fc            release      +0.761    0          +0.103    0         0      1.04         19_release_2_0.rst
+19     dcss_r2, 76685fc            release      +0.838    0          +0.095    0         0      6.67         19_release_2_0.rst
 =====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  ============================
