@@ -4,12 +4,12 @@
 # Gates of the metal-only change, by spare type. An input names a new
 # gate, a release 2.0 net (n:NAME, whose function over the registers is
 # checked against the expression in the signals table) or a tie (0).
-# ORACLE names a net of release 2.1's synthesis, ORACLE_D a register's
-# next state there, with the named new registers held at a value. A net
-# with no function (-) is judged only by the next states of the patched
-# netlist, which must equal release 2.1's synthesis at every register. The
-# flops' clock and reset come from the layout. A cut moves an existing
-# pin onto a new gate's output.
+# ORACLE_D gives a register's next state in release 2.1's synthesis, with
+# the named new registers held at a value. A net with no function (-) is
+# judged only by the next states of the patched netlist, which must equal
+# release 2.1's synthesis at every register. The flops' clock and reset
+# come from the layout. A cut moves an existing pin onto a new gate's
+# output.
 #
 # signal   net (release 2.0)   function over register outputs
 signal	pos_8_11	_01441_	OR(pos(8), pos(9), pos(10), pos(11))
@@ -24,7 +24,7 @@ signal	marker_2_clear	_02109_	NOT(AND(lane_search(2), frame(2)))
 signal	marker_3_clear	_02116_	NOT(AND(lane_search(3), frame(3)))
 signal	lane_ctrl_write	_01800_	ORACLE_D('u_ahb_registers.u_register_file.auto_realign_q', auto_realign=0, wdata_9=1)
 signal	wdata_9	u_ahb_registers.u_ahb_subordinate.held_wdata_q[9]	q('u_ahb_registers.u_ahb_subordinate.held_wdata_q[9]')
-signal	lane_ctrl_read	_00921_	ORACLE('_01251_')
+signal	lane_ctrl_read	_00921_	-
 signal	rdata_9	_01099_	-
 signal	realign_next	_05705_	ORACLE_D('u_ahb_registers.u_register_file.realign_q', late_marker=0)
 signal	gray_0	u_lane_buffer0.write_gray_q[0]	q('u_lane_buffer0.write_gray_q[0]')
@@ -40,13 +40,13 @@ gate	late_lanes_01	nand2	A=n:marker_0_clear B=n:marker_1_clear	aligner
 gate	late_lanes_23	nand2	A=n:marker_2_clear B=n:marker_3_clear	aligner
 gate	late_marker_n	o21ai	A1=late_lanes_01 A2=late_lanes_23 B1=late_window	aligner
 gate	late_marker	inv	A=late_marker_n	aligner
-flop	u_ahb_registers.u_register_file.late_marker_q	flop	D=late_marker	register_file
-flop	u_ahb_registers.u_register_file.auto_realign_q	flop	D=auto_realign_next	register_file
-gate	auto_realign_next	mux2	S=n:lane_ctrl_write A0=u_ahb_registers.u_register_file.auto_realign_q A1=n:wdata_9	register_file
-gate	realign_request_n	a21oi	A1=u_ahb_registers.u_register_file.late_marker_q A2=u_ahb_registers.u_register_file.auto_realign_q B1=n:realign_next	register_file
-gate	realign_request	inv	A=realign_request_n	register_file
-gate	rdata_9_auto_n	a21oi	A1=n:lane_ctrl_read A2=u_ahb_registers.u_register_file.auto_realign_q B1=n:rdata_9	register_file
-gate	rdata_9_auto	inv	A=rdata_9_auto_n	register_file
+flop	u_ahb_registers.u_register_file.late_marker_q	flop	D=late_marker	near:u_ahb_registers.u_register_file.realign_q$_DFF_PN0_
+flop	u_ahb_registers.u_register_file.auto_realign_q	flop	D=auto_realign_next	near:u_ahb_registers.u_register_file.lane_enable_q[0]$_DFFE_PN0P_
+gate	auto_realign_next	mux2	S=n:lane_ctrl_write A0=u_ahb_registers.u_register_file.auto_realign_q A1=n:wdata_9	near:u_ahb_registers.u_register_file.lane_enable_q[0]$_DFFE_PN0P_
+gate	realign_request_n	a21oi	A1=u_ahb_registers.u_register_file.late_marker_q A2=u_ahb_registers.u_register_file.auto_realign_q B1=n:realign_next	near:u_ahb_registers.u_register_file.realign_q$_DFF_PN0_
+gate	realign_request	inv	A=realign_request_n	near:u_ahb_registers.u_register_file.realign_q$_DFF_PN0_
+gate	rdata_9_auto_n	a21oi	A1=n:lane_ctrl_read A2=u_ahb_registers.u_register_file.auto_realign_q B1=n:rdata_9	near:_06464_
+gate	rdata_9_auto	inv	A=rdata_9_auto_n	near:_06464_
 gate	scan_out_16	buf	A=n:gray_0	near:u_lane_buffer0.write_gray_q[0]$_DFF_PN0_
 #
 # cut   instance/pin   from release 2.0 net   to new net

@@ -17,18 +17,35 @@
  );
  
    localparam int HOLD_MAX = 7;
-@@ -138,6 +139,11 @@
+@@ -60,6 +61,7 @@
+   logic        retried_q;
+   logic [3:0]  starting;
+   logic        group_starting;
++  logic [3:0]  marker_found;
+ 
+   assign window_mask = (21'd1 << (5'd6 + 5'(window))) - 21'd1;
+   assign window_tick = (window_count_q & window_mask) == window_mask;
+@@ -138,6 +140,12 @@
    assign join_fits     = (position_q == '0) || (!join_distance[16] && (join_distance[15:0] <= 16'(HOLD_MAX)));
    assign join_hold     = (position_q == '0) ? 3'd0 : join_distance[2:0];
  
-+  // A lane that fails to join with its marker at frame position 1 to
-+  // HOLD_MAX arrives that many words after the running lanes. The register
-+  // file may then realign the group.
-+  assign late_marker = any_up && (unfit_set != '0) && (position_q != '0) && (position_q <= 16'(HOLD_MAX));
++  // A joining lane that finds its marker at frame position 1 to HOLD_MAX
++  // arrives that many words after the running lanes, and cannot join since
++  // a frame is at least 16 words long. The register file may then realign
++  // the group.
++  assign late_marker = any_up && (marker_found != '0) && (position_q != '0) && (position_q <= 16'(HOLD_MAX));
 +
    // ==========================================================================
    // Lane read state, each on its own core-side lane reset
    // ==========================================================================
+@@ -322,6 +330,7 @@
+     assign waiting[n]      = (state_q == S_PLACED) || (state_q == S_SEARCH) || ((state_q == S_HOLD) && !joining_q);
+     assign ready[n]        = ((state_q == S_HOLD) && !joining_q) || ((state_q == S_SEARCH) && frame_q);
+     assign hold_expired[n] = (state_q == S_HOLD) && !joining_q && (hold_q == 3'(HOLD_MAX));
++    assign marker_found[n] = (state_q == S_SEARCH) && frame_q;
+ 
+     // lane outputs
+     assign read_address[n] = read_pointer_q[3:0];
 --- a/rtl/ahb_registers.sv
 +++ b/rtl/ahb_registers.sv
 @@ -22,6 +22,7 @@

@@ -81,7 +81,7 @@ r21-edits: dcss_r2 synth-dcss_r21 r21-start-check
 dcss_r21_ECO_STAMP   := $(R21_DIR)/stamps/eco
 dcss_r21_FINAL_STAMP := $(R21_DIR)/stamps/final
 dcss_r21_ECO_INPUTS   = $(R21_START_DEF) $(R21_EDIT_LIST) flow/dcss_r2/config.mk flow/dcss_r21/config.mk \
-                        flow/r21/dcss_eco.tcl $(BUILD)/dcss_r2/stamps/final
+                        $(wildcard flow/r21/dcss_eco_*.tcl) scripts/def_hold_nets.py $(BUILD)/dcss_r2/stamps/final
 dcss_r21_FINAL_INPUTS = $(dcss_r21_ECO_STAMP) flow/r21/dcss_final.tcl scripts/corner_spef.sh
 
 r21 dcss_r21: eco-dcss_r21
@@ -95,10 +95,16 @@ do-eco-dcss_r21:
 	cp $(BUILD)/dcss_r2/results/6_final.sdc $(R21_DIR)/results/5_route.sdc
 	cp $(BUILD)/dcss_r2/scan_chains.txt $(R21_DIR)/scan_chains.txt
 	cp $(BUILD)/dcss_r2/layout.sdc $(R21_DIR)/layout.sdc
-	$(call layout_script,dcss_r21,flow/r21/dcss_eco.tcl)
-	grep -h 'DRT-0199\|GRT-0012\|ANT-000\|Total wire length =\|Number of violations' $(R21_DIR)/logs/dcss_eco.log \
-	  > $(R21_DIR)/eco_route_summary.txt || true
-	cat $(R21_DIR)/eco_summary.txt
+	$(call layout_script,dcss_r21,flow/r21/dcss_eco_edits.tcl)
+	python3 scripts/def_hold_nets.py hold $(R21_DIR)/objects/eco_patched.def $(R21_DIR)/objects/eco_nets.txt \
+	  $(TECH_LEF) $(R21_DIR)/objects/eco_held.def
+	$(call layout_script,dcss_r21,flow/r21/dcss_eco_route.tcl)
+	python3 scripts/def_hold_nets.py splice $(R21_DIR)/objects/eco_patched.def $(R21_DIR)/objects/eco_routed.def \
+	  $(R21_DIR)/objects/eco_nets.txt $(R21_DIR)/objects/eco_spliced.def
+	$(call layout_script,dcss_r21,flow/r21/dcss_eco_write.tcl)
+	grep -h 'DRT-0199\|GRT-0012\|ANT-000\|Total wire length =' $(R21_DIR)/logs/dcss_eco_route.log \
+	  > $(R21_DIR)/eco_route_summary.txt
+	cat $(R21_DIR)/eco_summary.txt $(R21_DIR)/eco_route_summary.txt
 
 do-final-dcss_r21:
 	$(call layout,dcss_r21,do-finish)

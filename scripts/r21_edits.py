@@ -25,6 +25,7 @@ import zlib
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_hold_nets  # noqa: E402
 import netsim  # noqa: E402
 import spares  # noqa: E402
 
@@ -36,10 +37,15 @@ REPEAT_DISTANCE = 500.0
 REPEAT_STEP = 400.0
 REPEAT_CORRIDOR = 150.0
 NET_PREFIX = 'eco21_'
+ACCESS_MARGIN = 300
+MAX_FANOUT = 8
+CROSSING_COST = 20.0
+CROSSING_SHARE = 0.5
+ACCESS_LAYERS = ('Metal1', 'Metal2')
 KIND_PINS = {'inv': ('A', 'Y'), 'buf': ('A', 'X'), 'nand2': (('A', 'B'), 'Y'), 'nor2': (('A', 'B'), 'Y'),
              'a21oi': (('A1', 'A2', 'B1'), 'Y'), 'o21ai': (('A1', 'A2', 'B1'), 'Y'),
              'mux2': (('A0', 'A1', 'S'), 'X'), 'xor2': (('A', 'B'), 'X'), 'flop': (('D',), 'Q')}
-BIASED = re.compile(r'held_address_q\[([3-9]|10)\]|position_q\[([3-9]|1[0-5])\]')
+BIASED = re.compile(r'held_address_q\[([3-9]|10)\]|position_q\[([3-9]|1[0-5])\]|frame_length_q\[([4-9]|1[0-5])\]')
 
 
 class Failed(Exception):
@@ -54,8 +60,9 @@ def plain(name):
 # Random values
 # --------------------------------------------------------------------------
 class Bias(dict):
-    """Upper address and position bits are mostly zero, so that decodes of
-    small addresses and frame positions are exercised."""
+    """Upper address, position and frame length bits are mostly zero, so
+    that decodes of small addresses and positions, and frame lengths below
+    the 16 words that the registers allow, are exercised."""
 
     def __contains__(self, name):
         return bool(BIASED.search(name))
@@ -254,17 +261,27 @@ def clock_root(netlist, driver, net):
 
 
 class Inventory:
-    """Unused spares by kind, with what taking each would leave uncovered."""
+    """Unused spares by kind, with what taking each would leave uncovered
+    and the nets that cross its output."""
 
-    def __init__(self, place, logic_points):
+    def __init__(self, place, logic_points, crossing=None):
         self.place = place
         self.points = logic_points
+        self.crossing = crossing or {}
         self.free = {}
         for name, component in place.layout.components.items():
             if name.startswith(spares.PREFIX):
                 kind = spares.spare_kind(name, component['master'])
                 if kind != 'tie':
                     self.free.setdefault(kind, []).append(plain(name))
+
+    def cost(self, name):
+        """Each net over the output is routed again: a short one costs
+        little, a long one risks its timing and antennas."""
+        return sum(CROSSING_COST + CROSSING_SHARE * span for span, _ in self.crossing.get(name, {}).values())
+
+    def usable(self, name):
+        return not any(clock for _, clock in self.crossing.get(name, {}).values())
 
     def opens_gap(self, kind, name):
         limit = FLOP_LIMIT if kind == 'flop' else GATE_LIMIT
@@ -282,8 +299,8 @@ class Inventory:
     def take(self, kind, target, accept=None):
         """The nearest free spare, or a slightly farther one whose use
         leaves every logic cell covered."""
-        ranked = sorted((float(np.abs(self.place.at(name) - target).sum()), name)
-                        for name in self.free.get(kind, []) if not accept or accept(name))
+        ranked = sorted((float(np.abs(self.place.at(name) - target).sum()) + self.cost(name), name)
+                        for name in self.free.get(kind, []) if (not accept or accept(name)) and self.usable(name))
         if not ranked:
             raise Failed(f'no spare {kind} left')
         chosen = ranked[0][1]
@@ -318,17 +335,19 @@ def repeater_chain(inventory, start, end):
     length = float(np.abs(end - start).sum())
     candidates = []
     for name in inventory.free['buf']:
+        if not inventory.usable(name):
+            continue
         along, off = route_position(start, end, inventory.place.at(name))
         if off <= REPEAT_CORRIDOR and 0 < along < length:
             candidates.append((along, name))
     candidates.sort()
     chain, here = [], 0.0
-    while length - here > REPEAT_STEP:
+    while length - here > REPEAT_DISTANCE:
         ahead = [item for item in candidates if item[0] > here]
         if not ahead:
             break
         near = [item for item in ahead if item[0] - here <= REPEAT_STEP]
-        if near and (length - max(near)[0] <= REPEAT_STEP
+        if near and (length - max(near)[0] <= REPEAT_DISTANCE
                      or any(0 < other[0] - max(near)[0] <= REPEAT_STEP for other in ahead)):
             step = max(near)
         else:
@@ -340,6 +359,90 @@ def repeater_chain(inventory, start, end):
         inventory.free['buf'].remove(step[1])
         here = step[0]
     return chain
+
+
+def pin_rects(lef_paths):
+    """Metal1 rectangles of each cell pin, in microns."""
+    rects, macro, pin, layer = {}, None, None, None
+    for path in lef_paths:
+        for line in open(path):
+            words = line.replace(';', ' ').split()
+            if not words:
+                continue
+            if words[0] == 'MACRO':
+                macro, pin = words[1], None
+            elif words[0] == 'PIN' and macro:
+                pin = words[1]
+            elif words[0] == 'LAYER' and pin:
+                layer = words[1]
+            elif words[0] == 'RECT' and pin and layer == 'Metal1':
+                rects.setdefault((macro, pin), []).append(tuple(float(word) for word in words[1:5]))
+            elif words[0] == 'END' and len(words) == 2 and words[1] == pin:
+                pin = None
+    return rects
+
+
+def placed_rect(layout, instance, rect, scale):
+    """A cell's rectangle in database units on the die, for rows' N and FS."""
+    component = layout.components[instance]
+    width, height = layout.masters[component['master']]['size']
+    x1, y1, x2, y2 = rect
+    if component['orient'] == 'FS':
+        y1, y2 = height - y2, height - y1
+    elif component['orient'] == 'S':
+        x1, x2, y1, y2 = width - x2, width - x1, height - y2, height - y1
+    elif component['orient'] == 'FN':
+        x1, x2 = width - x2, width - x1
+    elif component['orient'] != 'N':
+        raise Failed(f'{instance} is turned {component["orient"]}')
+    return (round((component['x'] + x1) * scale), round((component['y'] + y1) * scale),
+            round((component['x'] + x2) * scale), round((component['y'] + y2) * scale))
+
+
+def blocking_nets(def_path, layout, outputs, lef_paths):
+    """For each output pin, the routed nets whose wires lie over it, which
+    release 2.0 left open so that its router could cross it, with the span
+    of each net. Such a net is routed again when the pin comes into use."""
+    text = open(def_path).read()
+    scale = int(re.search(r'UNITS\s+DISTANCE\s+MICRONS\s+(\d+)', text).group(1))
+    rects = pin_rects(lef_paths)
+    boxes = []
+    for instance, pin in outputs:
+        master = layout.components[instance]['master']
+        for rect in rects.get((master, pin), []):
+            x1, y1, x2, y2 = placed_rect(layout, instance, rect, scale)
+            boxes.append(((instance, pin), x1 - ACCESS_MARGIN, y1 - ACCESS_MARGIN, x2 + ACCESS_MARGIN, y2 + ACCESS_MARGIN))
+    boxes.sort(key=lambda box: box[1])
+    starts = [box[1] for box in boxes]
+    widths = def_hold_nets.layer_widths(lef_paths[0])
+    found, span, clock = {}, {}, set()
+    section = def_hold_nets.nets_section(text, def_path)
+    for record in def_hold_nets.records(section.group(2)):
+        net = def_hold_nets.name_of(record)
+        if '+ ROUTED' not in record:
+            continue
+        if '+ USE CLOCK' in record:
+            clock.add(net)
+        _, paths = def_hold_nets.special_wiring(record, widths, scale)
+        low_x = low_y = float('inf')
+        high_x = high_y = -float('inf')
+        for path in paths:
+            words = path.split()
+            points = [tuple(map(int, point)) for point in re.findall(r'\(\s*(-?\d+)\s+(-?\d+)\s*\)', path)]
+            half = max(int(words[1]) // 2, 200)
+            xs = [point[0] for point in points]
+            ys = [point[1] for point in points]
+            shape = (min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half)
+            low_x, low_y = min(low_x, shape[0]), min(low_y, shape[1])
+            high_x, high_y = max(high_x, shape[2]), max(high_y, shape[3])
+            if words[0] not in ACCESS_LAYERS:
+                continue
+            last = np.searchsorted(starts, shape[2])
+            for key, x1, y1, x2, y2 in boxes[:last]:
+                if shape[0] < x2 and shape[1] < y2 and shape[3] > y1:
+                    found.setdefault(key, set()).add(net)
+        span[net] = ((high_x - low_x) + (high_y - low_y)) / scale
+    return {key: {net: (span[net], net in clock) for net in nets} for key, nets in found.items()}
 
 
 # --------------------------------------------------------------------------
@@ -385,7 +488,14 @@ def build(args):
                         spare_tie[(plain(load), load_pin)] = (plain(instance), plain(net))
     _, _, _, logic, _ = spares.classify(layout)
     points = np.array([layout.centre(name) for name in logic])
-    inventory = Inventory(place, points)
+    outputs = []
+    for name, component in layout.components.items():
+        if name.startswith(spares.PREFIX):
+            kind = spares.spare_kind(name, component['master'])
+            if kind != 'tie':
+                outputs.append((name, KIND_PINS[kind][1]))
+    crossing = blocking_nets(args.old_def, layout, outputs, args.lef)
+    inventory = Inventory(place, points, {plain(instance): nets for (instance, _), nets in crossing.items()})
 
     # group anchors: the existing nets and pins that each group joins
     names = {gate['name'] for gate in gates}
@@ -403,7 +513,7 @@ def build(args):
     group_points = {}
     for gate in gates:
         group_points.setdefault(gate['group'], []).extend(anchors(gate))
-    centre = {group: np.mean(found, axis=0) for group, found in group_points.items()}
+    centre = {group: np.mean(found, axis=0) for group, found in group_points.items() if found}
 
     # flops only on leaves of the ungated core clock
     def core_leaf(name):
@@ -413,11 +523,14 @@ def build(args):
     taken = {}
     for gate in gates:
         own = anchors(gate)
-        target = np.mean(own, axis=0) if own else centre[gate['group']]
-        if own:
-            target = (target + centre[gate['group']]) / 2
         if gate['group'].startswith('near:'):
             target = place.at(gate['group'][5:])
+        elif gate['group'] not in centre:
+            raise Failed(f'{gate["name"]}: its group {gate["group"]} joins no existing net')
+        elif own:
+            target = (np.mean(own, axis=0) + centre[gate['group']]) / 2
+        else:
+            target = centre[gate['group']]
         accept = core_leaf if gate['kind'] == 'flop' else None
         taken[gate['name']] = inventory.take(gate['kind'], target, accept)
 
@@ -426,9 +539,13 @@ def build(args):
         if value == '0':
             return None
         if value.startswith('n:'):
-            copies = place.copies(signals[value[2:]]['net'])
-            return min(copies, key=lambda net: min(float(np.abs(point - at).sum())
-                                                   for point in place.net_points(net)))
+            copies = [net for net in place.copies(signals[value[2:]]['net']) if room(net)]
+            if not copies:
+                raise Failed(f'signal {value[2:]}: every copy drives {MAX_FANOUT} inputs already')
+            chosen = min(copies, key=lambda net: min(float(np.abs(point - at).sum())
+                                                     for point in place.net_points(net)))
+            added[chosen] = added.get(chosen, 0) + 1
+            return chosen
         if value in names:
             return output_net(value)
         raise Failed(f'input {value} is neither a signal, a gate nor a tie')
@@ -436,6 +553,12 @@ def build(args):
     def output_net(name):
         gate = next(gate for gate in gates if gate['name'] == name)
         return name if gate['kind'] == 'flop' else NET_PREFIX + name
+
+    # an existing net takes new loads only within the fanout limit
+    added = {}
+
+    def room(net):
+        return len(place.loads.get(net, [])) + added.get(net, 0) < MAX_FANOUT
 
     connections = {}
     for gate in gates:
@@ -462,8 +585,10 @@ def build(args):
             continue
         spare = taken[gate['name']]
         at = place.at(spare)
-        nearest = min(resets, key=lambda item: float(np.abs(place.at(item[0]) - at).sum()))
+        nearest = min((item for item in resets if room(item[1])),
+                      key=lambda item: float(np.abs(place.at(item[0]) - at).sum()))
         connections[(spare, 'RESET_B')] = nearest[1]
+        added[nearest[1]] = added.get(nearest[1], 0) + 1
 
     # repeaters on long new nets, along the route from driver to sink
     repeaters = []
@@ -492,7 +617,14 @@ def build(args):
                     if (cut['instance'], cut['pin']) == (sink, pin):
                         cut['net'] = previous
 
-    return {'cells': cells, 'old_netlist': old_netlist, 'new_netlist': new_netlist, 'layout': layout,
+    # nets over the spare outputs that now carry a signal
+    blockers = {}
+    for (spare, pin), net in connections.items():
+        if pin in ('Y', 'X', 'Q') and net is not None:
+            for crossing_net in crossing.get((place.instance(spare), pin), {}):
+                blockers.setdefault(crossing_net, set()).add(f'{place.instance(spare)}/{pin}')
+
+    return {'blockers': blockers, 'cells': cells, 'old_netlist': old_netlist, 'new_netlist': new_netlist, 'layout': layout,
             'place': place, 'signals': signals, 'gates': gates, 'cuts': cuts, 'taken': taken,
             'connections': connections, 'repeaters': repeaters, 'spare_tie': spare_tie, 'report': report,
             'output_net': output_net, 'old': old}
@@ -614,6 +746,9 @@ def write(result, path, inputs, registers):
         rows.append(('net', '-', '-', '-', '-', net, '-', '-', 'new'))
     for net in sorted(touched):
         rows.append(('net', '-', '-', '-', net, net, '-', '-', 'rerouted'))
+    blockers = {net: pins for net, pins in result['blockers'].items() if net not in touched}
+    for net in sorted(blockers):
+        rows.append(('net', '-', '-', '-', net, net, '-', '-', 'rerouted off ' + ' '.join(sorted(blockers[net]))))
 
     # tie cells left without a load
     for tie, pins in sorted(freed.items()):
@@ -637,12 +772,13 @@ def write(result, path, inputs, registers):
     lines.append(f'# patched release 2.0 netlist equals release 2.1 synthesis at {registers} registers '
                  f'and every functional output on {WIDTH} random vectors')
     lines.append('# spares used: ' + ', '.join(f'{kind} {count}' for kind, count in sorted(counts.items())))
-    lines.append(f'# nets: {len(new_nets)} new, {len(touched)} rerouted, {len(new_nets) + len(touched)} in all')
+    lines.append(f'# nets: {len(new_nets)} new, {len(touched)} rerouted for their pins, {len(blockers)} rerouted off '
+                 f'the spare outputs that now drive, {len(new_nets) + len(touched) + len(blockers)} in all')
     lines.append('kind\tinstance\tcell\tpin\tfrom_net\tto_net\tx_um\ty_um\tfunction')
     lines += ['\t'.join(row) for row in rows]
     with open(path, 'w') as out:
         out.write('\n'.join(lines) + '\n')
-    return counts, len(new_nets), len(touched)
+    return counts, len(new_nets), len(touched) + len(blockers)
 
 
 def main():

@@ -1,9 +1,10 @@
 # ==========================================================================
-# dcss_eco.tcl: release 2.1 edits in metal on release 2.0's top
+# dcss_eco_edits.tcl: release 2.1 edits on release 2.0's top
 # ==========================================================================
-# Starts from release 2.0's final DEF, rewires the spare cells and pins
-# that the edit list names, and routes the changed nets. No cell is added,
-# moved or resized; fill, taps, supply grids and clock trees stay.
+# Starts from release 2.0's final DEF and rewires the spare cells and pins
+# that the edit list names. No cell is added, moved or resized; fill,
+# taps, supply grids and clock trees stay. The changed nets lose their
+# wires and are routed in a session of their own.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -70,9 +71,6 @@ note "Metal5 obstructions over the slots' spine-side SRAMs: [llength $obstructio
 # ==========================================================================
 # Edits
 # ==========================================================================
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
 set channel [open $::env(R21_EDITS)]
 set rows [split [read $channel] "\n"]
 close $channel
@@ -120,21 +118,20 @@ foreach name $nets {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
-# ==========================================================================
-# Routing of the changed nets
-# ==========================================================================
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.rpt
+# The trigger crosses the slots, where no spare buffer stands, in one
+# wire: wider and three times as far from its neighbours as a plain wire,
+# its capacitance and delay stay within the driver's limits.
+create_ndr -name r21_crossing -width {Metal2:Metal5 *1.5} -spacing {Metal2:Metal5 *3}
+assign_ndr -ndr r21_crossing -net $::env(R21_CROSSING_NET)
 
+# ==========================================================================
+# Patched layout
+# ==========================================================================
 set cells_after [llength [$block getInsts]]
 if {$cells_after != $cells_before} { error "cells before $cells_before, after $cells_after" }
+set channel [open $::env(OBJECTS_DIR)/eco_nets.txt w]
+puts $channel [join $nets "\n"]
+close $channel
+write_def $::env(OBJECTS_DIR)/eco_patched.def
 note "cells: $cells_after, as at the start"
-
-# ==========================================================================
-# Final database
-# ==========================================================================
-foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
-note "Metal5 obstructions over the slots removed: [llength $obstructions]"
-write_db $::env(RESULTS_DIR)/5_route.odb
 close $summary
