@@ -193,17 +193,28 @@ dcss: eco-dcss
 
 .PHONY: signoff own-checks layout-checks
 
-# Whole sign-off of the newest release, 2.0: its slot, then the slot's
-# timing views on that run's extraction, which the top's run reads, then
-# its top, the project's own checks of both levels with the in-context
-# timing, and the hand-off views. signoff-r11 signs off release 1.1 (and
+# Whole sign-off of the newest release, 2.1: release 2.0's slot, then the
+# slot's timing views on that run's extraction, which the top's run reads,
+# then release 2.1's top, the project's own checks of both levels with the
+# in-context timing, the hand-off views and pictures, and last the hashes
+# of release 2.0's rebuilt layouts and netlists against run 18.
+# signoff-r20 signs off release 2.0 and signoff-r11 release 1.1 (and
 # release 1.0, which it is built on) as before. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff-r11 own-checks-r11
+.PHONY: signoff-r20 signoff-r11 own-checks-r11
 
-signoff: r2
+signoff: r2 r21
+	signoff run signoff/slot_r2.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory slot_r2-delivered
+	signoff run signoff/dcss_r21.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory r21-own-checks
+	$(MAKE) --no-print-directory r21-views
+	$(MAKE) --no-print-directory r2-pictures r21-pictures
+	$(MAKE) --no-print-directory r20-rebuilt
+
+signoff-r20: r2
 	signoff run signoff/slot_r2.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory slot_r2-delivered
 	signoff run signoff/dcss_r2.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -237,13 +248,16 @@ layout-checks: slot dcss
 # ==========================================================================
 # Continuous integration
 # ==========================================================================
-# The README's test command. Release 2.0: function at both levels (bench,
-# mutants and coverage), the slot through global placement with its
-# placement checks, the whole slot and the top through placement, the
-# floorplan, spare and scan checks, equivalence of the slot's final and
-# the top's placed netlist, and the early sign-off of both levels. Release
-# 1.1's function checks run beside it, and ECO 1's edits are computed
-# again on release 1.0's routed top and held to the committed except list.
+# The README's test command. Release 2.1: function at both levels (bench
+# with the automatic realign runs, mutants and coverage) on release 2.0's
+# slot and release 2.1's top, the slot through global placement with its
+# placement checks, the whole slot and release 2.0's top through
+# placement, the floorplan, spare and scan checks, equivalence of the
+# slot's final and the top's placed netlist, and the early sign-off of
+# both levels. Release 1.1's function checks run beside it. Release 1.1's
+# edit check, which builds release 1.0 to GDS, and release 2.1's edit
+# list, which needs release 2.0's routed top, run in make signoff-r11 and
+# make r21.
 CI_OUT := $(BUILD)/ci
 
 .PHONY: ci-r2 ci-r11-function ci-place-r2
@@ -252,15 +266,13 @@ CI_OUT := $(BUILD)/ci
 # make -j, whose job slots would reach the flow's own stages.
 ci:
 	signoff lock
-	$(MAKE) --no-print-directory r2-src eco1-src
+	$(MAKE) --no-print-directory r2-src r21-src eco1-src
 	mkdir -p $(CI_OUT)
 	{ $(MAKE) --no-print-directory ci-r11-function > $(CI_OUT)/r11_function.log 2>&1; \
 	  echo $$? > $(CI_OUT)/r11_function.status; } & \
 	$(MAKE) --no-print-directory ci-r2; status=$$?; wait; \
 	cat $(CI_OUT)/r11_function.log; \
 	test $$status -eq 0 && test "$$(cat $(CI_OUT)/r11_function.status)" = 0
-	$(MAKE) --no-print-directory dcss
-	$(MAKE) --no-print-directory eco1-except-check
 
 ci-r11-function:
 	signoff run signoff/slot.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot
@@ -270,7 +282,7 @@ ci-r11-function:
 # sign-off run of the slot whose extraction the delivered views need.
 ci-r2:
 	signoff run signoff/slot_r2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot_r2
-	signoff run signoff/dcss_r2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss_r2
+	signoff run signoff/dcss_r21.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss_r21
 	$(MAKE) --no-print-directory ci-place-r2
 	$(MAKE) --no-print-directory slot_r2 place-dcss_r2
 	$(MAKE) --no-print-directory r2-floorplan-checks

@@ -189,3 +189,61 @@ F13    Slabs removed after the tree let the timing   moderate  As F12: the slabs
        and limit repairs place buffers in the                  placement of the flow, so no logic cell stands  (856 um to a spare gate, 1,039 um to a spare
        spine, far from any spare cell                          where the spares do not reach                   flop, in the second clean run); run 18
 =====  ============================================  ========  ==============================================  ================================================
+
+6 Before release 2.1
+====================
+
+Release 2.1 closes two open items of release 2.0 by a change in metal
+alone, the first that uses the spare cells. Its plan was read for faults
+before the first layout. The findings are listed below with the run or
+test that covers each.
+
+=====  ============================================  ========  ==============================================  ================================================
+Id     Failing case                                  Severity  Fix                                             Covered by
+=====  ============================================  ========  ==============================================  ================================================
+E4     A lane whose clock starts after the others    serious   Closed by release 2.1: with                     ``+test=auto_realign`` (fails on release 2.0's
+       have ended their windows, or a rejoining                ``LANE_CTRL.AUTO_REALIGN`` set, a lane that     RTL); sign-off's ``gatesim`` on the final
+       latest lane, is ``UNFIT`` until software                finds its marker 1 to H_max words late          netlist; run 20
+       realigns                                                realigns every enabled lane once (plan 5.4)
+F11    Lane 0's Gray pointer bit 0 also drives the   minor     Closed by release 2.1: a spare buffer beside    in-context timing of release 2.1, run 20
+       scan-out wire, which spreads lane 0's Gray              the register drives the scan-out branch, so
+       delays                                                  the Gray net carries the synchronizer and the
+                                                               buffer alone; the chain's order stays
+G1     A lane far behind (10 words after a PHY       serious   Only a marker found at frame position 1 to      ``+test=auto_realign`` (markers 8 or more words
+       slip) would start a realign in which group              H_max starts a realign; a lane without          behind, and a lane without markers, leave the
+       alignment times out twice and brings that               markers, or one further behind, stays           running lanes up)
+       lane up alone, taking the healthy lanes down            ``UNFIT`` as in release 2.0
+G2     A trigger wired straight from the aligner     moderate  The aligner's late marker runs to a spare flop  the edit list (``late_marker_q`` at the register
+       into the realign logic would end a 2.5 mm               at the register file (``late_marker_q``),       file); the top's setup goal of +0.40 ns, run 20
+       wire in new logic, as ECO 1's frame-length              whose output alone reaches new logic
+       path did (F4)
+G3     A spare flop takes the clock of its nearest   serious   The generator takes only flops whose clock      ``r21-edits-fail`` (a flop on ``hclk`` forced
+       register, which near the register file or               reaches ``core_clk`` through buffers and        into use is refused); the edit list names each
+       the lane buffers is ``hclk`` or a lane clock            inverters alone, and refuses any other          flop's clock net
+G4     Release 2.0's final database no longer        moderate  The ECO stage makes the four obstructions       ``r21-metal5`` on the final DEF, seen to fail on
+       holds the Metal5 obstructions over the                  again before it routes and takes them out       a Metal5 wire across a keep-out
+       slots' SRAMs, so an ECO route would cross               before it writes                                (``r21-metal5-fail``)
+       them
+G5     The spare check fails on every spare in use   moderate  ``r21-spares-check`` takes the spares in use    ``r21-spares-check`` (gaps listed in the
+       (a gap in the lattice, a tie cell without a             out and passes a gap or an idle tie cell only   integration notes, section 10); seen to fail on
+       load)                                                   where a spare of the edit list explains it      a spare gate removed that the list does not name
+                                                                                                               (``r21-spares-check-fail``)
+G6     The start of the ECO is known by its DEF      minor     ``r21-start-check`` holds the DEF to run 18's   ``r21-start-check``; the edit list's header; the
+       hash alone, while the generator also reads              SHA-256, the edit list records the hash of      edit-list check (``r21-edits``); ``r20-rebuilt``
+       release 2.0's netlist                                   every input, and ``r20-rebuilt`` holds both
+                                                               netlists and DEFs to run 18
+G7     The edit-list check needs release 2.0's       minor     Accepted: ``make r21`` and ``make signoff``     ``r21-edits``, ``r21-edits-fail``; run 20
+       routed top, which CI does not build                     run it; CI runs the function checks of release
+                                                               2.1 and release 2.0's placement checks
+G8     With one lane 8 or more words behind the      moderate  Open: group alignment's search and hold cover   ``+test=far_lane`` shows it; README
+       others, group alignment's second time-out               H_max words; no fix fits in metal alone
+       brings that lane up alone and marks the
+       others ``UNFIT``, after a ``REALIGN`` write
+       too
+G9     A spare output that release 2.0 left open     moderate  The generator finds the nets over each spare    the edit list (6 nets rerouted off spare
+       carries other nets' wires, and the router               output in use, reroutes them with the changed   outputs); the frozen check's nets_rerouted
+       moved 115 neighbours to reach them                      nets, and holds every other net                 (63 of at most 116), run 20
+G10    The trigger crosses the slots with no spare   moderate  The crossing has a rule 1.5 times as wide and   the sign-off's ``electrical`` check, run 20
+       buffer in reach, so the first layout broke              three times as spaced as a plain wire
+       the driver's capacitance and slew limits
+=====  ============================================  ========  ==============================================  ================================================

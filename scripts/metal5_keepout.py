@@ -3,11 +3,15 @@
 # metal5_keepout.py: top signal Metal5 near the slots' SRAMs
 # ==========================================================================
 """Usage: metal5_keepout.py DEF KEEPOUT
+       metal5_keepout.py --spoil DEF KEEPOUT OUT
+
 
 KEEPOUT lists one box a line (name and four coordinates in database
 units), each a spine-side SRAM of a slot grown by the margin. Every Metal5
 wire, patch and via landing of the DEF's signal nets is tested against
 them. Exit 0 with none inside, 1 with any, 2 on an unreadable input.
+--spoil writes a copy of DEF whose first routed net also runs on Metal5
+across the first box, for the check's own test.
 """
 
 import re
@@ -72,7 +76,27 @@ def metal5_shapes(path):
     return shapes
 
 
+def spoil(def_path, keepout_path, out_path):
+    name, x1, y1, x2, y2 = boxes_of(keepout_path)[0]
+    text = open(def_path).read()
+    nets = text.index('\nNETS ')
+    routed = text.index('+ ROUTED', nets)
+    end = text.index(';', routed)
+    y = (y1 + y2) // 2 // 10 * 10
+    wire = f' NEW Metal5 ( {x1 + 1000} {y} ) ( {x2 - 1000} {y} )'
+    with open(out_path, 'w') as out:
+        out.write(text[:end] + wire + text[end:])
+    print(f'metal5_keepout: {out_path} has a Metal5 wire across the keep-out of {name}')
+    return 0
+
+
 def main():
+    if len(sys.argv) == 5 and sys.argv[1] == '--spoil':
+        try:
+            return spoil(*sys.argv[2:])
+        except (OSError, ValueError) as error:
+            print(f'metal5_keepout: {error}', file=sys.stderr)
+            return 2
     if len(sys.argv) != 3:
         print(__doc__, file=sys.stderr)
         return 2

@@ -4,7 +4,7 @@
 # ==========================================================================
 """Usage:
   r21_edits.py --logic TSV --old-netlist V --old-def DEF --lef LEF... --new-netlist V
-               --liberty LIB --out TSV [--check COMMITTED]
+               --liberty LIB --out TSV [--check COMMITTED] [--force GATE=SPARE...]
 
 Resolves each signal of the logic table to its release 2.0 net by function,
 takes a spare of each gate's type near the logic it joins, repeats long new
@@ -520,6 +520,7 @@ def build(args):
         instance = old_netlist.instances[name]
         return clock_root(old_netlist, place.driver, instance.pins.get('CLK')) == 'core_clk'
 
+    forced = dict(pair.split('=', 1) for pair in args.force)
     taken = {}
     for gate in gates:
         own = anchors(gate)
@@ -532,6 +533,10 @@ def build(args):
         else:
             target = centre[gate['group']]
         accept = core_leaf if gate['kind'] == 'flop' else None
+        if gate['name'] in forced:
+            taken[gate['name']] = forced[gate['name']]
+            inventory.free[gate['kind']].remove(forced[gate['name']])
+            continue
         taken[gate['name']] = inventory.take(gate['kind'], target, accept)
 
     # nets: each input is the copy of its signal nearest to the gate
@@ -624,7 +629,8 @@ def build(args):
             for crossing_net in crossing.get((place.instance(spare), pin), {}):
                 blockers.setdefault(crossing_net, set()).add(f'{place.instance(spare)}/{pin}')
 
-    return {'blockers': blockers, 'cells': cells, 'old_netlist': old_netlist, 'new_netlist': new_netlist, 'layout': layout,
+    return {'clock_root': lambda name: clock_root(old_netlist, place.driver, old_netlist.instances[name].pins.get('CLK')),
+            'blockers': blockers, 'cells': cells, 'old_netlist': old_netlist, 'new_netlist': new_netlist, 'layout': layout,
             'place': place, 'signals': signals, 'gates': gates, 'cuts': cuts, 'taken': taken,
             'connections': connections, 'repeaters': repeaters, 'spare_tie': spare_tie, 'report': report,
             'output_net': output_net, 'old': old}
@@ -702,12 +708,18 @@ def write(result, path, inputs, registers):
     for buffer, gate, index, _, _ in result['repeaters']:
         spare_of[buffer] = f'{gate} repeater {index}'
 
-    # spares in use
+    # spares in use; a flop keeps its clock, a leaf of the ungated core tree
     for spare in sorted(spare_of):
         instance = place.instance(spare)
         x, y = layout.centre(instance)
+        function = spare_of[spare]
+        if spares.spare_kind(instance, layout.components[instance]['master']) == 'flop':
+            clock = layout.pin_net[(instance, 'CLK')]
+            if result['clock_root'](spare) != 'core_clk':
+                raise Failed(f'{instance} is clocked by {clock}, no leaf of the ungated core clock')
+            function += f', clock {clock} (core_clk, ungated)'
         rows.append(('spare', instance, layout.components[instance]['master'], '-', '-', '-',
-                     f'{x:.3f}', f'{y:.3f}', spare_of[spare]))
+                     f'{x:.3f}', f'{y:.3f}', function))
 
     # pins
     freed = {}
@@ -791,6 +803,8 @@ def main():
     parser.add_argument('--liberty', required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('--check')
+    parser.add_argument('--force', nargs='*', default=[], metavar='GATE=SPARE',
+                        help='a spare for a gate, as a test of the rules that judge the choice')
     args = parser.parse_args()
     try:
         for path in [args.logic, args.old_netlist, args.old_def, args.new_netlist, args.liberty] + args.lef:
