@@ -102,8 +102,8 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=r2",
-      "+test=r5",
+      "+test=r2 +then=auto_realign",
+      "+test=r5 +then=far_lane",
       "+test=r16",
       "+test=workload",
       "+test=phases",
@@ -113,8 +113,7 @@
       "+test=hreset +then=frame_length",
       "+test=running_slot",
       "+test=rate_change",
-      "+test=late_lane +then=early_enable",
-      "+test=auto_realign"
+      "+test=late_lane +then=early_enable"
     ]
   },
   "spec": "doc/plan.rst",

@@ -241,7 +241,8 @@ coefficient words at 0x1000 + 0x400 s.
 Address     Name              Access  Reset         Description
 ==========  ================  ======  ============  ==========================================
 0x0000      ``ID``            RO      0x0DC5_0001   block identifier and version
-0x0004      ``LANE_CTRL``     RW      0x0000_0040   lane enables, window, realign command
+0x0004      ``LANE_CTRL``     RW      0x0000_0040   lane enables, window, realign command,
+                                                    automatic realign (release 2.1)
 0x0008      ``LANE_STATUS``   RO/W1C  0x0000_0000   lane state and sticky flags
 0x000C      ``FRAME_LEN``     RW      0x0000_0400   frame length in words, 16 to 65535
 0x0010      ``DAC_CTRL``      RW      0x0000_0002   DAC output shift
@@ -272,6 +273,9 @@ Register         Bits    Access   Field
                                   at least the lanes' wander period; written only while
                                   no lane is ``BUSY``
 ``LANE_CTRL``    8       WO       ``REALIGN``: writing 1 realigns all enabled lanes; reads 0
+``LANE_CTRL``    9       RW       ``AUTO_REALIGN`` (release 2.1), reset 0: when 1, a lane
+                                  that joins with its marker 1 to 7 words after the running
+                                  lanes' realigns all enabled lanes as ``REALIGN`` does
 ``LANE_STATUS``  3:0     RO       ``UP``: lane N is aligned and delivers words
 ``LANE_STATUS``  7:4     RO       ``BUSY``: lane N is enabled and waits for its write
                                   pointer to move, tracks its fill or waits for its marker
@@ -393,6 +397,20 @@ holding limit of the plan sets ``UNFIT[N]`` and stays down until a realign
 command, a change of its enable or a lane reset. A lane whose PHY stops
 sending valid words delivers zero words and, when its markers stop,
 ``SLIP[N]``.
+
+In release 2.1, with ``LANE_CTRL.AUTO_REALIGN`` = 1, a lane that is marked
+``UNFIT`` because its marker comes 1 to 7 words after the running lanes'
+also realigns all enabled lanes. They are down from the third cycle after
+the lane finds its marker, as after a ``REALIGN`` write, and come up
+together, with ``UNFIT[N]`` still set. A lane that is more than 7 words
+late or early, or that finds no marker, starts no such realign, and the
+running lanes stay up. A ``REALIGN`` write that meets the automatic
+realign adds no second one (specification, section 5.6).
+
+A lane whose clock stops stays up and sets ``SLIP[N]``. When the clock
+starts again, whatever the phase of its words, the lane stays up, is not
+placed again and starts no realign. It joins again once software clears
+and sets its ``ENABLE`` or resets it, as in section 8.3.
 
 8.7 Register accesses from AHB and the data path
 ------------------------------------------------

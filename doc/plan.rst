@@ -320,14 +320,16 @@ cases follow.
   the same cycle and the common frame position counts from there. When a
   lane has held for H_max = 7 cycles while another has not yet found its
   marker, every hold is dropped (each held pointer steps forward by its
-  hold) and the group searches the next frame, because an early lane's
+  hold) and the group searches the next frame, a lane that finds its
+  marker in the cycle of the time-out included, because an early lane's
   marker can pass just before the search begins. A lane still without a
   marker at the second such time-out is marked ``UNFIT``.
 * Joining, when at least one lane is up: the lane finds its marker at frame
   position p of the running lanes, and must hold for h = (L - p) mod L
   cycles, where L is the frame length in use. If h <= H_max it holds h
   cycles and comes up in step with the running lanes; otherwise it is
-  marked ``UNFIT`` and stays down.
+  marked ``UNFIT`` and stays down. In release 2.1 a lane whose marker comes
+  1 to H_max words late can then realign every lane (section 5.6).
 
 A lane that holds h cycles has a residence of up to 5 T + B_p + h, below 13
 words with h = 7, within the 16 entries. H_max covers the allowed skew of
@@ -341,12 +343,80 @@ the running frame keeps its length. While no lane is up, L takes the
 written value at once. Releases 1.0 and 1.1 take it at once also while
 lanes are up, so that the running frame ends at the new length.
 
+Open limitation. Group alignment assumes that the group's markers lie
+within H_max words of each other. When they do not, the first time-out
+drops the holds of the lanes whose markers came first, and at the second
+time-out the lanes whose markers came next come up with a hold of H_max,
+while the lanes still searching are marked ``UNFIT``. A single lane 8 or
+more words behind the others therefore comes up alone and the others are
+marked ``UNFIT``, unless the search begins between the others' markers and
+its own. The lanes that come up this way have a latency up to H_max cycles
+above that of section 6. This holds after a realign command, an automatic realign
+(section 5.6) and the first enable alike. Such a lane is outside the
+allowed skew, and software recovers by realigning without it.
+
 5.5 Checks while up
 -------------------
 
 While lane N is up with hold h_N, F must stay within h_N .. h_N + 5, and its
 frame bit at the select register must be 1 exactly where the common frame
 position is 0. Either miss sets ``SLIP[N]``.
+
+5.6 Automatic realign (release 2.1)
+-----------------------------------
+
+Release 2.1 adds ``LANE_CTRL.AUTO_REALIGN``, with which a lane that joins
+late realigns the lanes as a realign command does. Release 2.0 behaves as
+release 2.1 with the bit at 0, its reset value.
+
+A realign command done by the core in cycle w takes every enabled lane
+down from cycle w + 2, and the enabled lanes are then aligned as a group
+(section 5.4). From the cycle in which the lanes are down, the crossbar
+reads each of them as zero words, so every select register loads zero
+words and a running slot runs on them until the lanes come up again.
+
+A joining lane that finds its marker at frame position p with 1 <= p <=
+H_max arrives p words after the running lanes and is marked ``UNFIT``. If it
+finds the marker in cycle t and ``AUTO_REALIGN`` is 1 in cycle t + 1, every
+enabled lane is down from cycle t + 3, exactly as after a realign command
+done in cycle t + 1, and the late lane is aligned with the others as a
+group. Every slot's input sees what it sees during a realign command.
+``UNFIT`` of the late lane stays set, which tells software that the realign
+took place. No other case starts a realign. A joining lane whose marker
+comes at a position from H_max + 1 to L - H_max - 1 is marked ``UNFIT``
+and stays down, a lane that never finds its marker searches on and stays
+``BUSY``, and the running lanes stay up in both cases. A lane marked
+``UNFIT`` at the group's second time-out starts no realign either, because
+no lane is up then.
+
+The writes below can meet an automatic realign. Each leaves one realign,
+in which the lanes go down once and come up together once.
+
+* ``AUTO_REALIGN`` is read in cycle t + 1, before a write done in that
+  cycle takes effect, so a write done in cycle t + 1 or later that clears
+  it does not stop the realign.
+* A ``REALIGN`` write done in cycle t + 1 realigns in the same cycle as the
+  automatic realign.
+* A ``LANE_CTRL`` write done in cycle t - 1 or later, with ``REALIGN`` or
+  new enables, does not stop the late lane from finding its marker in
+  cycle t. The lanes that the last write enables are aligned as a group,
+  and a write done while they are down restarts their tracking.
+* A ``REALIGN`` write done in cycle t - 2 or earlier, or a write in those
+  cycles that clears the late lane's ``ENABLE``, takes the lane down before
+  it finds its marker, so it is not marked ``UNFIT`` and starts no realign.
+
+A lane whose clock stops stays up, and ``SLIP`` is set while its fill and
+markers are out of place (section 5.5). When the clock starts again, at the
+old phase of its words or at another, the lane stays up and is not placed
+again, so it starts no realign and the other lanes are not affected.
+Software takes the lane down and up again with its ``ENABLE`` bit or a lane
+reset. It then joins as in section 5.4, and with ``AUTO_REALIGN`` = 1 it
+realigns every lane if it now arrives 1 to H_max words late.
+
+An automatic realign can meet the limitation of section 5.4. The late lane
+lies up to H_max words behind the running frame, whose earliest lane may
+be a further 6 words ahead, so the group's markers can lie more than H_max
+words apart.
 
 6 Latency
 =========

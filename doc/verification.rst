@@ -246,7 +246,105 @@ Release 1.1, which takes a new length at once, fails step 1 with ``SLIP``
 on every lane. ``make r2-frame-length-fail`` shows the run failing on a
 copy of the release 2.0 RTL whose frame-length copy never reloads.
 
-4.3 Slot coefficient port
+4.3 Release 2.1
+---------------
+
+Release 2.1 adds a third patch to the testbench, after release 2.0's, with
+the runs ``auto_realign`` and ``far_lane``. So that sign-off still takes
+twelve runs, they follow ``r2`` and ``r5`` in the same simulations
+(``+test=r2 +then=auto_realign``, ``+test=r5 +then=far_lane``). The patch
+also makes ``running_slot`` expect bit 9 of ``LANE_CTRL`` (``AUTO_REALIGN``)
+to read back as written. Both runs give every lane the same phase, so that a lane placed
+s words after the running lanes finds its marker at frame position s, and
+both release the core reset themselves, so that the ticks that end the
+windows fall before the markers (section 4.1) and a joining lane finds the
+marker of the frame in which its window ends. Lanes 0 to 2 stay at skew 0.
+Lane 3 is moved by a change of its skew while it is disabled, in reset or
+without a clock, as behind a PHY that locks again at another phase. The
+steps of ``auto_realign`` are listed below, with ``AUTO_REALIGN`` at 1 where
+the table does not say otherwise. A realign is checked by polling
+``LANE_STATUS``: the running lanes stay up until the late lane's ``UNFIT``
+shows, the next poll finds every lane down, all come up together with
+``UNFIT`` of the late lane alone before the second tick after they went
+down, which a second realign would miss by a period, and they stay up for
+two frames.
+
+=====  ==============================================================  ==============================================
+Step   Action                                                          Checks
+=====  ==============================================================  ==============================================
+1      ``AUTO_REALIGN`` written, then a core reset                     ``LANE_CTRL`` reads 0x0000_0040
+2      lanes 0 to 2 up with lane 3 enabled and its clock stopped; the  lane 3 ``BUSY`` meanwhile; one realign; bit 9
+       clock starts with lane 3 three words late                       reads back; output bit-exact at the new
+                                                                       latency
+3      lane 3 reset, relocked two words later                          one realign, output bit-exact
+4      ``AUTO_REALIGN`` cleared; lane 3 relocked one word later        lane 3 ``UNFIT`` and down with lanes 0 to 2 up
+                                                                       for two frames, a slot bit-exact meanwhile; a
+                                                                       realign command brings all four up; bits 8 and
+                                                                       9 read 0
+5      lane 3 enabled without markers                                  for three frames lane 3 ``BUSY``, lanes 0 to 2
+                                                                       up and not ``BUSY``, no ``UNFIT``, a slot
+                                                                       bit-exact
+6      lane 3 enabled at positions 8 and L - 8                         ``UNFIT`` and no realign for two frames, a slot
+                                                                       bit-exact
+7      lane 3 enabled at position L - 7                                joins with a hold of 7, no realign
+8      lanes realigned at one skew; lane 3 enabled seven words late    one realign, output bit-exact
+9      lanes realigned at one skew; lane 3's clock stopped for 600     all up with ``SLIP`` 1000 while stopped; after
+       cycles and started two words later; then lane 3 disabled and    the start, all up with no ``BUSY`` or ``UNFIT``
+       enabled                                                         for two frames, ``SLIP`` of lane 3 set again, a
+                                                                       slot bit-exact; after the enable, one realign
+10     each lane in turn disabled with its clock running and the       the others come up together between the
+       others realigned by a write between two ticks                   second and third ticks after the write
+11     lanes 0 to 2 realigned alone; lane 3 enabled one to three       the drive point whose read is done in the
+       words late, each time at the same cycle against the ticks,      cycle after lane 3 finds its marker s words
+       with ``AUTO_REALIGN`` = 0 and one ``LANE_STATUS`` read at a     late: its read sees ``UNFIT`` at s words and
+       chosen drive point                                              not at s + 1
+12     five joins of lane 3 s words late, met at that drive point by   every lane down once, then the lanes enabled
+       a ``REALIGN`` write one drive point early, in the same cycle    up together once; lane 3 ``UNFIT`` but after
+       and one drive point late, by a write that clears lane 3's       the early write; the last write leaves
+       ``ENABLE``, and by one that clears ``AUTO_REALIGN``             ``AUTO_REALIGN`` at 0; output bit-exact
+=====  ==============================================================  ==============================================
+
+A drive point is where a transfer's address phase starts, 2 ns after an
+``hclk`` edge, so successive drive points reach the core 2 or 3 cycles
+apart. Step 11 finds the cycle from the ports alone, because a join
+started at the same drive point a whole number of frames later repeats the
+same cycles: a frame of 1024 cycles is one timer period and 384 ``hclk``
+cycles. A copy of the RTL that prints the source of each realign showed the
+writes of step 12 done in cycles t - 2, t + 1 and t + 4 of a marker found
+in cycle t, and the write in cycle t + 1 realigning in the same cycle as the
+automatic realign.
+
+The steps of ``far_lane`` are listed below. The run shows the limitation of
+group alignment of the specification, section 5.4, and prints a line
+``BENCH NOTE: known weakness of group alignment`` when it occurs.
+
+=====  ==============================================================  ==============================================
+Step   Action                                                          Checks
+=====  ==============================================================  ==============================================
+1      all four lanes up; lane 3 reset and relocked 10 words later     lane 3 ``UNFIT``, no realign for a frame
+2      realign command                                                 lane 3 up alone and lanes 0 to 2 ``UNFIT`` at
+                                                                       the second time-out, unchanged for two frames
+3      realign command without lane 3                                  lanes 0 to 2 up, a slot bit-exact
+4      lane 3 moved 10 words ahead; realign command with all four      lanes 0 to 2 up and lane 3 ``UNFIT`` at frame
+                                                                       position 7 with no lane up before, no
+                                                                       automatic realign for two frames, a slot
+                                                                       bit-exact without the latency check
+5      lanes 0 and 1 at skew 0, lane 2 seven words behind and lane 3   lane 3 up alone and lanes 0 to 2 ``UNFIT``: lane
+       10 words behind; realign command                                2, whose marker comes in the cycle of the
+                                                                       first time-out, searches again with lanes 0
+                                                                       and 1
+=====  ==============================================================  ==============================================
+
+On release 2.0's RTL with this testbench, ``auto_realign`` fails in step 2
+with the line below. ``running_slot`` fails there too, since bit 9 reads 0,
+and ``far_lane`` passes, because group alignment is the same in both
+releases.
+
+.. code-block:: text
+
+   BENCH FAIL: late start, 3 words late: lane 3 UNFIT and no automatic realign: UP 0111 BUSY 0000 UNFIT 1000 SLIP 0000 (test auto_realign, time 46387 ns, core cycle 6184)
+
+4.4 Slot coefficient port
 -------------------------
 
 The register file never passes a coefficient request to an enabled slot,
@@ -310,12 +408,12 @@ stage inputs                    every stage of the make       a missing input st
 6 Mutant survivors
 ==================
 
-Sign-off's mutant check passes at both levels, and for release 1.1 on
-the patched testbench and RTL. The survivors of its draws are listed below with the test that now catches each, or the reason why the
+Sign-off's mutant check passes at both levels, and for releases 1.1 and
+2.1 on the patched testbench and RTL. The survivors of its draws are listed below with the test that now catches each, or the reason why the
 testbench cannot reach it. Each mutant was applied by hand to a copy of the
 RTL and seen to fail the run named, while the unchanged RTL passes every
 run. The slot's coefficient port is also tested by a testbench of the slot
-alone (section 4.3), which catches the first of its two mutants. The second
+alone (section 4.4), which catches the first of its two mutants. The second
 passes every run of both testbenches.
 
 =========================  ===================================  ==================================================  ================
@@ -354,4 +452,23 @@ slot coefficient port      ``coef_access`` stuck at 1 in the    not reachable. T
 lane aligner, lane 3,      ``group_starting`` stuck at 0 in     case 13: lanes 1 to 3, held back at every tick by   ``early_enable``
 ECO 1                      the hold count's logic: the one      lane 0 entering tracking once a period, do not
                            held tick is never marked            come up within three periods
+lane aligner, release 2.1  ``state_q == S_START`` stuck at 1    step 10, for the mutant on any lane: the lanes      ``auto_realign``
+                           in the first-period term: a lane     come up a period late, held back by a disabled
+                           with a fill of 9 in any state        lane whose clock runs, with a fill of 9 in every
+                           counts as in its first period        cycle, or by a tracking lane with a fill of 9
+lane aligner, lane 2,      a marker found in the cycle of       step 5: lanes 2 and 3 come up where lane 3 must     ``far_lane``
+release 2.1                the group's first time-out is        come up alone
+                           held instead of searched for again
 =========================  ===================================  ==================================================  ================
+
+For release 2.1 the check catches 30 of 30 mutants and 20 of 20 in
+control logic. None of them lies in the logic that release 2.1 adds, so
+seven mutants of it were applied by hand, and each fails ``auto_realign`` or
+``far_lane``: ``any_up`` dropped from the late marker (``auto_realign``, step
+2, where the released group realigns again, and ``far_lane``, step 5), its
+limit of 7 made 6 (step 8) or 15 (step 6), the late marker taken from a lane
+in any state (step 3), ``AUTO_REALIGN`` without its reset (step 1), the
+realign taken without ``AUTO_REALIGN`` (step 4) and bit 8 of ``LANE_CTRL``
+read as 1 (step 1). A second draw (``--seed 2``) left the
+two aligner survivors of the last rows of the table, and nine in units that
+release 2.1 does not change, which remain open.
