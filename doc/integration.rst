@@ -284,6 +284,23 @@ clears ``ENABLE`` first. After a lane is marked ``UNFIT``, software writes
 ``LANE_CTRL.REALIGN``, which realigns all enabled lanes and interrupts every
 slot's input for up to one window and one frame.
 
+From release 2.1, software can set ``LANE_CTRL.AUTO_REALIGN`` with the
+enables. A lane that then joins 1 to 7 words behind the running lanes, as
+after its PHY locks again at a later phase, realigns all enabled lanes by
+itself, with the same interruption as a ``REALIGN`` write. The lane's
+``UNFIT`` bit stays set to show that this took place, and software clears
+it by writing 1. An ``UNFIT`` bit with all other enabled lanes still up
+means that the lane is more than 7 words off, and software handles it as
+in release 2.0. A lane that shows ``SLIP``, for example after its clock
+stopped and started again, is not placed again by itself: software clears
+and sets its ``ENABLE`` bit, and the lane then joins, realigning the lanes
+if it is late. With the bit at 0 the block behaves as release 2.0.
+
+A realign, automatic or written, can end with a single lane up and the
+others ``UNFIT`` when that lane is 8 or more words from them
+(specification, section 5.4). Software then clears that lane's ``ENABLE``
+and writes ``REALIGN`` to bring the others up.
+
 6 Floorplan and keep-out
 ========================
 
@@ -421,12 +438,16 @@ Gray pointer spread over the five   1.5 ns      0.09 ns                    0.03 
 bits' arrivals
 Release 2.0: Gray pointer delay     6.0 ns      0.81 ns                    0.29 ns                    in context, run 18
 Release 2.0: Gray pointer spread    1.5 ns      0.45 ns                    0.14 ns                    in context, run 18
+Release 2.1: Gray pointer delay     6.0 ns      0.41 ns                    0.16 ns                    in context, run 20
+Release 2.1: Gray pointer spread    1.5 ns      0.05 ns                    0.02 ns                    in context, run 20
 ==================================  ==========  =========================  =========================  ================================
 
 In release 2.0 lane 0's first scan chain ends on its Gray pointer's bit 0
 register, whose net then also runs to ``scan_out[16]``; that bit sets
 lane 0's delay and spread, and the other lanes stay within 0.41 and
-0.05 ns at the slow corner (design review, F11).
+0.05 ns at the slow corner (design review, F11). In release 2.1 a spare
+buffer beside that register drives the scan-out branch, and lane 0 is
+within 0.406 and 0.045 ns like the others.
 
 Every testbench run checks that ``SLIP`` and ``UNFIT`` are clear at the end
 of each section (verification plan, section 4). Sign-off's runs of the
@@ -465,3 +486,60 @@ leaves them tied. Its sign-off is configured as an ECO of its release with
 places, fill too), ``ports``, ``pins``, ``pin_order``, ``outline`` and
 ``clock_tree``, the start database being the release's final DEF, and the
 same locked limits.
+
+10.1 Release 2.1
+----------------
+
+Release 2.1 is the first metal-only change: it adds the automatic realign
+(specification, section 5.6) and moves lane 0's scan-out branch off its
+Gray pointer net, in the top's spare cells, and keeps release 2.0's slot.
+It followed the procedure above. The RTL change was synthesized as the
+reference, the gates of the change were written by spare type in a logic
+table, and a committed script chose the spares, repeated the long nets and
+checked the patched release 2.0 netlist against the synthesis at every
+register before the layout (``eco/r21_edits.tsv``). The layout rewired
+release 2.0's final DEF and routed the changed nets with every other net
+held, and sign-off judged it as an ECO of that DEF (run 20). The table
+gives the record of the change.
+
+==================================  ============================================================
+Item                                Release 2.1
+==================================  ============================================================
+spares used                         19 of 787: 3 inverters, 3 buffers, 3 NAND2, 2 NOR2, 2
+                                    AND-OR-invert, 1 OR-AND-invert, 3 multiplexers, 2 flops
+spares left                         768 in 93 clusters
+flops taken into use                two, each already a leaf of the ungated core clock tree;
+                                    reset joined to the core reset, scan pins left tied, so
+                                    the chains keep release 2.0's lengths and order
+nets                                62 in the edit list: 19 new, 37 whose pins change, and 6
+                                    that crossed a spare output that now drives; 66 by
+                                    sign-off's count of nets whose wiring differs
+layers and masks changed            Metal1 to Metal5, Via1 to Via4, TopVia1 and TopMetal1;
+                                    no front-end layer, TopVia2 or TopMetal2
+                                    (``dcss_changed_masks.tsv``)
+cells added, removed, moved or      none; fill, taps, supply grids and clock trees as in
+resized                             release 2.0
+timing                              top setup +0.838 to +0.782 ns (slow corner, func), hold
+                                    unchanged (+0.108 and +0.095 ns at the fast corner);
+                                    lane 0's Gray spread 0.446 to 0.045 ns
+==================================  ============================================================
+
+The trigger crosses the slots from the aligner to the register file in one
+wire, since no spare stands over the slots or in the spine, and its wire
+has a rule 1.5 times as wide and three times as spaced as a plain one to
+stay within its inverter's capacitance and slew limits. The spares taken
+left four gaps in the lattice, listed below (``make r21-spares-check``).
+Every other logic cell keeps each gate type within 150 um and a spare flop
+within 300 um.
+
+==========  ====================  =========================================  ================
+Type        Spare taken           Logic cells beyond 150 um                  Largest distance
+==========  ====================  =========================================  ================
+inverter    ``spare_c06_inv``     187 cells at the east end of the spine     209.1 um
+buffer      ``spare_c06_buf``     153 cells at the east end of the spine     205.5 um
+buffer      ``spare_c17_buf``     58 cells west of the register file         187.0 um
+a21oi       ``spare_c06_a21oi``   164 cells at the east end of the spine     206.9 um
+==========  ====================  =========================================  ================
+
+A later change in the same region takes the nearest spares of those types
+from the next clusters.
