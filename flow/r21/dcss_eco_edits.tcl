@@ -28,6 +28,25 @@ proc note { text } {
 }
 
 # ==========================================================================
+# PLL keep-out
+# ==========================================================================
+# Release 2.0's final DEF carries the keep-out's placement blockage but not
+# its routing obstructions, which the flow's database holds and its DEF
+# leaves out. They are made again on every layer below TopMetal2, so that
+# no new wire enters the keep-out and the final database holds them.
+set die [$block getDieArea]
+set keepout {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] == [$die xMin]} { lappend keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+}
+if {[llength $keepout] != 1} { error "[llength $keepout] placement blockages at the die's west edge, expected the keep-out alone" }
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}[lindex $keepout 0]
+}
+note "PLL keep-out obstructions: 6, at [lindex $keepout 0]"
+
+# ==========================================================================
 # Metal5 kept off the slots' spine-side SRAMs
 # ==========================================================================
 # The final database of release 2.0 holds no obstruction over the slots,
