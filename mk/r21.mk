@@ -224,9 +224,13 @@ r21-views: r21
 	mv $(R21_VIEWS)/logs/MANIFEST.tsv $(R21_VIEWS)/MANIFEST.tsv
 	column -t -s "$$(printf '\t')" $(R21_VIEWS)/MANIFEST.tsv
 
-# The final top with its spares, those in use marked
+# The final top with its spares, and with the spares in use and the nets
+# of the edit list
 r21-pictures:
 	QT_QPA_PLATFORM=offscreen LEFS="$(R2_TOP_VIEW_LEFS)" DEF=$(R21_DIR)/results/6_final.def \
 	  AREA="0 0 3651.36 1825.74" WIDTH=1600 IMAGE=$(R21_DIR)/spares.png \
 	  openroad -gui -no_init -no_splash scripts/spares_picture.tcl > $(R21_DIR)/logs/spares_picture.log 2>&1
-	test -s $(R21_DIR)/spares.png
+	QT_QPA_PLATFORM=offscreen LEFS="$(R2_TOP_VIEW_LEFS)" DEF=$(R21_DIR)/results/6_final.def EDITS=$(R21_EDIT_LIST) \
+	  AREA="0 0 3651.36 1825.74" WIDTH=1600 IMAGE=$(R21_DIR)/eco.png \
+	  openroad -gui -no_init -no_splash scripts/r21_picture.tcl > $(R21_DIR)/logs/eco_picture.log 2>&1
+	test -s $(R21_DIR)/spares.png && test -s $(R21_DIR)/eco.png
