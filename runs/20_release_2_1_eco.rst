@@ -55,7 +55,9 @@ The goals of ``signoff/dcss_r21.toml`` were set before the first layout:
 no cell added, removed, moved or resized, at most 116 nets rerouted, and
 release 2.0's slack goals. Each attempt below was judged by sign-off's
 ``frozen``, ``slack``, ``electrical``, ``routing`` and ``antenna`` checks,
-and the third by the whole sign-off.
+and the third by the whole sign-off. Attempt a was timed on the slot's
+stage views, since the slot's delivered views were still being written;
+the others on the delivered views.
 
 ==========  ==============================================================  ==============================
 Attempt     Layout                                                          Result

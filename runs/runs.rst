@@ -54,4 +54,8 @@ Run    Level and commit            Stage        WNS       TNS        Hold      O
 18     dcss_r2 in context          flat timing  +0.752    0          +0.102    --        --     6.67         18_release_2_0_signoff.rst
 19     slot_r2, 76685fc            release      +0.761    0          +0.103    0         0      1.04         19_release_2_0.rst
 19     dcss_r2, 76685fc            release      +0.838    0          +0.095    0         0      6.67         19_release_2_0.rst
+20     dcss_r21 attempt a          ECO route    +0.536    0          +0.096    0         --     6.67         20_release_2_1_eco.rst
+20     dcss_r21 attempt b          ECO route    -0.093    -0.093     +0.095    0         --     6.67         20_release_2_1_eco.rst
+20     dcss_r21 attempt c          sign-off     +0.782    0          +0.095    0         0      6.67         20_release_2_1_eco.rst
+20     dcss_r21 in context         flat timing  +0.715    0          +0.102    --        --     6.67         20_release_2_1_eco.rst
 =====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  ============================
