@@ -158,3 +158,28 @@ capacitance added, slots / top         1.9-2.9% / 5.0%         1.9-2.9% / 5.0%
 In context the top's worst setup endpoint is a slot's scan output at
 +0.715 ns; the new paths lose at most 0.17 ns to the other level's wires
 (the late marker into its flop, +1.98 to +1.82 ns).
+
+4 Checks seen to fail
+=====================
+
+Each check that release 2.1 adds was run once on a spoiled input, in the
+working folder on attempt c's layout. The lines below are from their logs.
+
+======================  ==========================================  ============================================
+Check                   Spoiled input                               Result
+======================  ==========================================  ============================================
+``r21-edits``           committed list with one inverter exchanged  exit 1, ``FAIL the edit list differs``
+                        for another
+``r21-edits``           ``late_marker_q`` forced onto               exit 1, ``spare_c00_flop is clocked by
+                        ``spare_c00_flop``                          clknet_leaf_3__00290_, no leaf of the
+                                                                    ungated core clock``
+``r21-spares-check``    unused ``spare_c16_o21ai`` removed          exit 1, o21ai: 252 logic cells beyond 150 um,
+                                                                    ``a gap not explained by the edit list``,
+                                                                    232.3 um; exit 2 on a missing list
+``r21-metal5``          a Metal5 wire across u_slot0's keep-out     exit 1, ``1 Metal5 shapes of the top within
+                                                                    2 um of a slot's spine-side SRAM``
+``r21-masks``           one inverter of the top moved by one site   exit 1, 6 front-end layers (Activ, GatPoly,
+                                                                    Cont, pSD, NWell, prBoundary); one Metal2
+                                                                    rectangle added gives exit 0 with Metal2
+                                                                    alone; exit 2 on a missing GDS
+======================  ==========================================  ============================================
