@@ -53,6 +53,24 @@ dcss_r2,setup_slack_ns,0.838271
 dcss_r2,synth_cells,8174
 dcss_r2,timed_endpoints,14357
 dcss_r2,wire_length_um,3.06798e+06
+dcss_r21,bench_cycles,10437
+dcss_r21,bench_lane_latency_cycles,2.263
+dcss_r21,bench_output_rate,1
+dcss_r21,bench_workload_end_ns,77687
+dcss_r21,bench_workload_start_ns,39093
+dcss_r21,cell_area_um2,290729
+dcss_r21,core_area_um2,6.54727e+06
+dcss_r21,die_area_um2,6.66643e+06
+dcss_r21,excepted_endpoints,1820
+dcss_r21,exceptions,18
+dcss_r21,hold_slack_ns,0.095349
+dcss_r21,max_delays_ns,6
+dcss_r21,period_ns,7.5
+dcss_r21,power_mw,107.148
+dcss_r21,setup_slack_ns,0.78247
+dcss_r21,synth_cells,8160
+dcss_r21,timed_endpoints,14365
+dcss_r21,wire_length_um,3.07567e+06
 slot,bench_cycles,10437
 slot,bench_lane_latency_cycles,2.263
 slot,bench_output_rate,1
