@@ -183,3 +183,60 @@ Check                   Spoiled input                               Result
                                                                     rectangle added gives exit 0 with Metal2
                                                                     alone; exit 2 on a missing GDS
 ======================  ==========================================  ============================================
+
+5 Clean ``make signoff``
+========================
+
+Commit d837f1b was cloned into an empty folder under the project's
+parent, so that ``lock`` compared the locked limits, and built and signed
+off with::
+
+    env -i PATH=... HOME=<empty folder> PDK_ROOT=/opt/pdk FLOW_HOME=/opt/orfs/flow \
+      PYTHON_EXE=... TMPDIR=/tmp make signoff THREADS=8 SIGNOFF_ARGS=--record
+
+It ended with exit 0 after 94 minutes (5,623 s, 19:32 to 21:05 by the
+machine's clock), CI running beside it for the first 23 minutes. Both
+levels gave SIGNOFF PASS (``slot_r2``: 29 passed, ``dcss_r21``: 31
+passed), every own check passed, the views were built and read back (30
+files and the manifest in ``build/views_r21``), and release 2.0's final
+DEFs and netlists rebuilt to the hashes of run 18. The release 2.1 top
+rebuilt byte for byte as in the working folder. The lines below are from
+its log and reports.
+
+::
+
+    SIGNOFF PASS slot_r2: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  frozen       8 of 8 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS dcss_r21: 31 passed; not applicable: rebuilt, faults, record
+    SCAN PASS: 24 chains of dcss
+    XPROP PASS: no unknown output after reset, 233 DAC words while running
+    pass  11 layers differ, 0 front-end and 11 back-end
+    pass  no Metal5 shape of the top within 2 um of a slot's spine-side SRAM
+    PASS: every limit met in 8 sessions
+    pass  build/dcss_r2/results/6_final.def cb859151..., as in run 18
+
+==========================================  ================================================================
+File                                        SHA-256
+==========================================  ================================================================
+build/dcss_r21/results/6_final.def          1d529b34afcce5fec594b37bd7855a361005c63224fafd49632f068257539ed4
+build/dcss_r21/results/6_final.v            d955ca9ea8e0e9310d45f2ac7adbf4f71c65c2339faa020588a81d9947c806c4
+build/dcss_r21/synth/dcss_r21.v             fbbe762e5afdf6c9b8cd153dc89261f0c7f854e68c1ec0e9f25d4104134c4799
+build/slot_r2/results/6_final.def           be0204c333bbdada0aba698f816a88b219b6c7c8abbd91b8d7772d060d602313
+build/dcss_r2/results/6_final.def           cb859151fb4fd56f18e84b9d716114866f7fb6b5fa11bb8c75ff3718d4453618
+==========================================  ================================================================
+
+The run wrote the top's figures into runs/signoff.csv, and the slot's rows
+came out as release 2.0's; commit 9bbca33 holds them.
+
+6 Not checked
+=============
+
+The top's DRC runs the kit's main rules only and neither level's DRC
+checks density, as for release 2.0. A ``REALIGN`` write landing exactly in
+the cycle before or in the cycle of a late marker, and a write in that
+cycle that clears ``AUTO_REALIGN``, are stated by the specification and not
+reached by the testbench's clock phase (verification plan, section 4.3).
+The two flops in use stay out of the scan chains, so their logic is not
+tested by scan.
