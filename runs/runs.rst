@@ -58,4 +58,8 @@ Run    Level and commit            Stage        WNS       TNS        Hold      O
 20     dcss_r21 attempt b          ECO route    -0.093    -0.093     +0.095    0         --     6.67         20_release_2_1_eco.rst
 20     dcss_r21 attempt c          sign-off     +0.782    0          +0.095    0         0      6.67         20_release_2_1_eco.rst
 20     dcss_r21 in context         flat timing  +0.715    0          +0.102    --        --     6.67         20_release_2_1_eco.rst
+20     slot_r2, d837f1b            sign-off     +0.761    0          +0.103    0         0      1.04         20_release_2_1_eco.rst
+20     dcss_r21, d837f1b           sign-off     +0.782    0          +0.095    0         0      6.67         20_release_2_1_eco.rst
+21     slot_r2, 9bbca33            release      +0.761    0          +0.103    0         0      1.04         21_release_2_1.rst
+21     dcss_r21, 9bbca33           release      +0.782    0          +0.095    0         0      6.67         21_release_2_1.rst
 =====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  ============================
