@@ -242,7 +242,7 @@ G8     With one lane 8 or more words behind the      moderate  Open: group align
        too
 G9     A spare output that release 2.0 left open     moderate  The generator finds the nets over each spare    the edit list (6 nets rerouted off spare
        carries other nets' wires, and the router               output in use, reroutes them with the changed   outputs); the frozen check's nets_rerouted
-       moved 115 neighbours to reach them                      nets, and holds every other net                 (63 of at most 116), run 20
+       moved 115 neighbours to reach them                      nets, and holds every other net                 (66 of at most 116), run 20
 G10    The trigger crosses the slots with no spare   moderate  The crossing has a rule 1.5 times as wide and   the sign-off's ``electrical`` check, run 20
        buffer in reach, so the first layout broke              three times as spaced as a plain wire
        the driver's capacitance and slew limits
