@@ -27,7 +27,7 @@ dcss_150_CHECK_SDCS      = $(dcss_150_SDC) constraints/dcss_shift.sdc
 G150_SLOT_RESULTS   := $(BUILD)/slot_150/results
 G150_SLOT_DELIVERED := $(BUILD)/slot_150/delivered
 G150_SLOT_LEF       := $(G150_SLOT_RESULTS)/slot.lef
-G150_SCRIPTS        := $(sort $(wildcard flow/g150/*.tcl))
+G150_SCRIPTS        := $(sort $(wildcard flow/g150/*.tcl flow/g150/*.tsv))
 
 .PHONY: g150 slot_150 dcss_150 synth-slot_150 synth-dcss_150 place-slot_150 place-dcss_150 cts-slot_150 \
         cts-dcss_150 grt-slot_150 grt-dcss_150 route-slot_150 route-dcss_150 eco-slot_150 eco-dcss_150 \

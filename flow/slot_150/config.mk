@@ -24,3 +24,10 @@ export G150_SRAM_ADVANCE     = 0.35
 export G150_SRAM_TOLERANCE   = 0.15
 export G150_SRAM_BRANCH      = 0.12
 export G150_SRAM_BUFFER      = sg13g2_buf_8
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+# Release 2.0's pins, read from its layout (scripts/g150_pin_list.py)
+export PRE_IO_PLACEMENT_TCL = $(REPO)/flow/g150/pins.tcl
+export G150_PIN_LIST        = $(REPO)/flow/g150/slot_pins.tsv
