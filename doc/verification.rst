@@ -365,6 +365,41 @@ slot enabled, not yet started      a write and a read get no acknowledge
 slot disabled again                every filter tap reads back as written before the runs
 =================================  ===============================================================
 
+4.5 Release 3.0
+---------------
+
+Release 3.0, the 150 MHz grade, runs release 2.1's RTL and testbench at a
+core and lane period of 6.667 ns (``+period_ns=6.667``). The testbench takes
+the slot's input cycle from the first nonzero DAC output, so a register
+stage added inside the slot moves its idea of the input cycle with it and
+the run still passes. ``make g150-latency`` therefore runs the twelve runs
+of release 2.1's sign-off on release 2.1's RTL and on the grade's RTL, both
+at 6.667 ns, and compares them run by run. A monitor bound into the
+testbench beside it (``tests/g150/dac_monitor.sv``) prints the core cycle
+of the first DAC output: the first rising edge of ``core_clk`` after which
+``dac_valid`` is 1 at the next falling edge, where the testbench samples
+it, with cycle 0 the first rising edge after time zero, as the testbench
+counts its cycles. It also prints that cycle after each release of the core
+reset. The lines compared, each in its order, are:
+
+* each lane latency line, ``LATENCY lane N: ...``, and after a core reset,
+  ``LATENCY lane N after core reset R: ...``;
+* each ``FIGURE lane_latency_cycles`` line;
+* the cycle of line 0 of each output section (``SECTION ... line 0 in
+  cycle N``);
+* the monitor's first DAC output cycle and its line for each release of
+  the core reset.
+
+The check fails when a run of either set fails, is missing or ends without
+its pass line, runs at another period, lacks a lane latency line, a
+``FIGURE lane_latency_cycles`` line, the first DAC output cycle or the
+monitor's end line, holds a line of these forms that does not parse, or
+differs in any compared line. ``make g150-latency-fail`` runs the same
+comparison on a copy of the grade's RTL whose slot passes its input words
+and frame marker through one more register: the testbench passes all twelve
+runs, and the check reports every compared line of every run one cycle
+later.
+
 5 Own checks
 ============
 
@@ -403,6 +438,10 @@ floorplan with spares           ``make check-slot_r2``,       the released floor
                                                               their own utilization
 stage inputs                    every stage of the make       a missing input stops the stage       ``make
                                 files                                                               stage-missing-fail``
+grade latency (release 3.0)     ``make g150-latency``         lane latency lines and figures,       ``make g150-latency-fail``
+                                                              section line 0 cycles and first DAC
+                                                              output cycle of the twelve runs at
+                                                              6.667 ns equal to release 2.1's
 ==============================  ============================  ====================================  ======================
 
 6 Mutant survivors
