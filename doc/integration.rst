@@ -543,3 +543,17 @@ a21oi       ``spare_c06_a21oi``   164 cells at the east end of the spine     206
 
 A later change in the same region takes the nearest spares of those types
 from the next clusters.
+
+11 Pins moved in the 150 MHz grade
+==================================
+
+Release 3.0, the 150 MHz grade, must keep the outline of each level and the
+direction, use, layer, shape and place of every pin of release 2.1's
+abstracts for the chip to take either grade, and ``make g150-pins`` allows
+only the pins in the table below to differ.
+
+=========  ========================  ==================================================
+Level      Pin                       Reason
+=========  ========================  ==================================================
+none                                 no pin moved
+=========  ========================  ==================================================
