@@ -196,19 +196,30 @@ dcss: eco-dcss
 
 .PHONY: signoff own-checks layout-checks
 
-# Whole sign-off of the newest release, 2.1: release 2.0's slot, then the
-# slot's timing views on that run's extraction, which the top's run reads,
-# then release 2.1's top, the project's own checks of both levels with the
-# in-context timing, the hand-off views and pictures, and last the hashes
-# of release 2.0's rebuilt layouts and netlists against run 18.
-# signoff-r20 signs off release 2.0 and signoff-r11 release 1.1 (and
-# release 1.0, which it is built on) as before. SIGNOFF_ARGS=--record
+# Whole sign-off of the newest release, 3.0: the 150 MHz grade's slot, then
+# the slot's timing views on that run's extraction, which the top's run
+# reads, then the grade's top, the project's own checks of both levels
+# with the in-context timing, the hand-off views, the pin check against
+# release 2.1's abstracts, and the pictures. signoff-r21 signs off release
+# 2.1 (release 2.0's slot and release 2.1's top) with the hashes of
+# release 2.0's rebuilt layouts, signoff-r20 release 2.0 and signoff-r11
+# release 1.1 (and release 1.0, which it is built on). SIGNOFF_ARGS=--record
 # renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff-r20 signoff-r11 own-checks-r11
+.PHONY: signoff-r21 signoff-r20 signoff-r11 own-checks-r11
 
-signoff: r2 r21
+signoff: g150
+	signoff run signoff/slot_150.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory slot_150-delivered
+	signoff run signoff/dcss_150.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory g150-own-checks
+	$(MAKE) --no-print-directory g150-views
+	$(MAKE) --no-print-directory g150-r21-lefs
+	$(MAKE) --no-print-directory g150-pins
+	$(MAKE) --no-print-directory g150-pictures
+
+signoff-r21: r2 r21
 	signoff run signoff/slot_r2.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory slot_r2-delivered
 	signoff run signoff/dcss_r21.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -216,6 +227,7 @@ signoff: r2 r21
 	$(MAKE) --no-print-directory r21-views
 	$(MAKE) --no-print-directory r2-pictures r21-pictures
 	$(MAKE) --no-print-directory r20-rebuilt
+	$(MAKE) --no-print-directory ci-r2-placement
 
 signoff-r20: r2
 	signoff run signoff/slot_r2.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -251,41 +263,68 @@ layout-checks: slot dcss
 # ==========================================================================
 # Continuous integration
 # ==========================================================================
-# The README's test command. Release 2.1: function at both levels (bench
-# with the automatic realign runs, mutants and coverage) on release 2.0's
-# slot and release 2.1's top, the slot through global placement with its
-# placement checks, the whole slot and release 2.0's top through
-# placement, the floorplan, spare and scan checks, equivalence of the
-# slot's final and the top's placed netlist, and the early sign-off of
-# both levels. Release 1.1's function checks run beside it. Release 1.1's
-# edit check, which builds release 1.0 to GDS, and release 2.1's edit
-# list, which needs release 2.0's routed top, run in make signoff-r11 and
-# make r21.
+# The README's test command. Release 3.0: the grade's function at both
+# levels (lock, design, bench with the automatic realign runs, mutants and
+# coverage), the grade's slot to GDS for its abstract with its placement
+# checks and the top through placement, the floorplan, spare and scan
+# checks, equivalence of the slot's final and the top's placed netlist,
+# the early sign-off of both levels and the latency check. Release 2.1's
+# function checks run beside it. Release 2.0's placement checks run in
+# make signoff-r21, and release 1.1's function checks in the whole
+# sign-off runs of make signoff-r11.
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci-r2 ci-r11-function ci-place-r2
+.PHONY: ci-g150 ci-r21-function ci-place-g150 ci-place-r2 ci-r2-placement
 
-# Release 1.1's checks run in the background of the same recipe, not by
+# Release 2.1's checks run in the background of the same recipe, not by
 # make -j, whose job slots would reach the flow's own stages.
 ci:
 	signoff lock
-	$(MAKE) --no-print-directory r2-src r21-src eco1-src
+	$(MAKE) --no-print-directory r2-src r21-src
 	mkdir -p $(CI_OUT)
-	{ $(MAKE) --no-print-directory ci-r11-function > $(CI_OUT)/r11_function.log 2>&1; \
-	  echo $$? > $(CI_OUT)/r11_function.status; } & \
-	$(MAKE) --no-print-directory ci-r2; status=$$?; wait; \
-	cat $(CI_OUT)/r11_function.log; \
-	test $$status -eq 0 && test "$$(cat $(CI_OUT)/r11_function.status)" = 0
+	{ $(MAKE) --no-print-directory ci-r21-function > $(CI_OUT)/r21_function.log 2>&1; \
+	  echo $$? > $(CI_OUT)/r21_function.status; } & \
+	$(MAKE) --no-print-directory ci-g150; status=$$?; wait; \
+	cat $(CI_OUT)/r21_function.log; \
+	test $$status -eq 0 && test "$$(cat $(CI_OUT)/r21_function.status)" = 0
 
-ci-r11-function:
-	signoff run signoff/slot.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot
-	signoff run signoff/dcss_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss_eco1
+ci-r21-function:
+	signoff run signoff/slot_r2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot_r2
+	signoff run signoff/dcss_r21.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss_r21
 
 # The top's early run reads the slot's stage views, since CI makes no
 # sign-off run of the slot whose extraction the delivered views need.
-ci-r2:
-	signoff run signoff/slot_r2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot_r2
-	signoff run signoff/dcss_r21.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss_r21
+ci-g150:
+	signoff run signoff/slot_150.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot_150
+	signoff run signoff/dcss_150.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss_150
+	$(MAKE) --no-print-directory ci-place-g150
+	$(MAKE) --no-print-directory slot_150 place-dcss_150
+	$(MAKE) --no-print-directory g150-floorplan
+	$(MAKE) --no-print-directory spares-check LEVEL=slot SPARE_BUILD=slot_150 DEF=$(BUILD)/slot_150/results/3_place.def
+	$(MAKE) --no-print-directory spares-check LEVEL=dcss SPARE_BUILD=dcss_150 SPARE_SLOT_LEF=$(G150_SLOT_LEF) \
+	  DEF=$(BUILD)/dcss_150/results/3_place.def
+	$(MAKE) --no-print-directory equiv-slot_150 EQUIV_STAGE=6_final.odb
+	$(MAKE) --no-print-directory equiv-dcss_150 EQUIV_STAGE=3_place.odb
+	signoff run signoff/slot_150.toml --early $(BUILD)/slot_150/results/3_place.def -j $(THREADS) --out $(CI_OUT)/slot_150.early
+	signoff run signoff/dcss_150.toml --early $(BUILD)/dcss_150/results/3_place.def -D slot_views=$(G150_SLOT_RESULTS) \
+	  -j $(THREADS) --out $(CI_OUT)/dcss_150.early
+	$(MAKE) --no-print-directory check-scan-slot_150 check-scan-dcss_150
+	$(MAKE) --no-print-directory g150-scan-sim
+	$(MAKE) --no-print-directory g150-xprop XPROP_NETS="$(BUILD)/slot_150/synth/slot_150.v $(BUILD)/dcss_150/synth/dcss_150.v"
+	$(MAKE) --no-print-directory g150-latency
+
+# The grade's slot through global placement, then its constraints, macros
+# and supply pins in each mode
+ci-place-g150: synth-slot_150 $(BUILD)/slot_150/layout.sdc
+	$(call stage,$(slot_150_FLOORPLAN_STAMP),$(slot_150_FLOORPLAN_INPUTS),do-floorplan-slot_150)
+	$(call layout,slot_150,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(MAKE) --no-print-directory check-placed-slot_150 CHECK_STAGE=3_3_place_gp
+
+# Release 2.0's placement checks, which CI ran until release 3.0, for make
+# signoff-r21: the slot through global placement, the floorplan, spare,
+# scan and equivalence checks on the placed layouts, and the early
+# sign-off of both levels.
+ci-r2-placement:
 	$(MAKE) --no-print-directory ci-place-r2
 	$(MAKE) --no-print-directory slot_r2 place-dcss_r2
 	$(MAKE) --no-print-directory r2-floorplan-checks

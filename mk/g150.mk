@@ -173,3 +173,139 @@ check-slot_150:
 check-dcss_150:
 	$(MAKE) --no-print-directory floorplan-r2-check LEVEL=dcss SPARE_BUILD=dcss_150 SPARE_CONFIG=flow/dcss/config.mk \
 	  SPARE_SLOT_LEF=$(G150_SLOT_LEF)
+
+# ==========================================================================
+# Project checks of the grade
+# ==========================================================================
+# Scan chains of both final netlists and their shift simulation, the
+# four-state start-up, spares, floorplan, the Metal5 rule over the slots'
+# spine-side SRAMs, equivalence of both final netlists with the grade's
+# RTL, pins and latency against release 2.1, and the in-context timing at
+# 6.667 ns.
+.PHONY: g150-scan-sim g150-xprop g150-spares g150-floorplan equiv-slot_150 equiv-dcss_150 g150-metal5 \
+        g150-metal5-fail g150-incontext g150-own-checks g150-r21-lefs
+
+g150-scan-sim:
+	$(MAKE) --no-print-directory scan-sim SCAN_DIR=$(G150_VERIFY)/scan \
+	  SCAN_ARGS="$(call scan_source,slot_150) $(BUILD)/slot_150/scan_chains.txt $(call scan_source,dcss_150) $(BUILD)/dcss_150/scan_chains.txt"
+
+g150-xprop: r21-src
+	$(MAKE) --no-print-directory xprop RTL="$(G150_RTL)" XPROP_DIR=$(G150_VERIFY)/xprop \
+	  XPROP_NETS="$(BUILD)/slot_150/synth/slot_150.v $(BUILD)/dcss_150/results/6_final.v"
+
+g150-spares:
+	$(MAKE) --no-print-directory spares-check LEVEL=slot SPARE_BUILD=slot_150 DEF=$(BUILD)/slot_150/results/6_final.def
+	$(MAKE) --no-print-directory spares-check LEVEL=dcss SPARE_BUILD=dcss_150 SPARE_SLOT_LEF=$(G150_SLOT_LEF) \
+	  DEF=$(BUILD)/dcss_150/results/6_final.def
+
+g150-floorplan: check-slot_150 check-dcss_150
+
+equiv-slot_150:
+	$(MAKE) --no-print-directory equiv-slot VERIFY=$(G150_VERIFY) EQUIV_SOURCE_slot=$(BUILD)/slot_150/results/$(EQUIV_STAGE)
+
+equiv-dcss_150: r21-src
+	$(MAKE) --no-print-directory equiv-dcss RTL="$(G150_RTL)" VERIFY=$(G150_VERIFY) \
+	  EQUIV_SOURCE_dcss=$(BUILD)/dcss_150/results/$(EQUIV_STAGE)
+
+# The boxes are those the global-route hook kept Metal5 off, from its log.
+G150_KEEPOUT := $(BUILD)/dcss_150/objects/metal5_keepout.txt
+g150-metal5:
+	sed -n 's/^Metal5 kept off \([^/]*\)\/u_int_state: \(.*\)$$/\1 \2/p' $(BUILD)/dcss_150/logs/5_1_grt.log \
+	  | awk '{ printf "%s %d %d %d %d\n", $$1, $$2 * 1000, $$3 * 1000, $$4 * 1000, $$5 * 1000 }' > $(G150_KEEPOUT)
+	test "$$(wc -l < $(G150_KEEPOUT))" -eq 4
+	python3 scripts/metal5_keepout.py $(BUILD)/dcss_150/results/6_final.def $(G150_KEEPOUT) \
+	  | tee $(BUILD)/dcss_150/metal5_keepout.txt; test $${PIPESTATUS[0]} -eq 0
+
+g150-metal5-fail:
+	mkdir -p $(BUILD)/dcss_150/fail
+	python3 scripts/metal5_keepout.py --spoil $(BUILD)/dcss_150/results/6_final.def $(G150_KEEPOUT) \
+	  $(BUILD)/dcss_150/fail/metal5.def
+	python3 scripts/metal5_keepout.py $(BUILD)/dcss_150/fail/metal5.def $(G150_KEEPOUT) \
+	  > $(BUILD)/dcss_150/fail/metal5.txt; status=$$?; grep '^FAIL' $(BUILD)/dcss_150/fail/metal5.txt; \
+	  echo "Metal5 over an SRAM: exit $$status"; test $$status -eq 1
+
+# Both levels flat on sign-off's extraction at 6.667 ns, alone and with
+# the other level's wires
+g150-incontext:
+	$(MAKE) --no-print-directory incontext INCONTEXT_SLOT_DB=$(BUILD)/signoff/slot_150 \
+	  INCONTEXT_TOP_DB=$(BUILD)/signoff/dcss_150 INCONTEXT_DIR=$(BUILD)/incontext_150 \
+	  INCONTEXT_SDC_func=$(dcss_150_SDC)
+
+# Release 2.1's abstracts for the pin check: the slot's stage LEF, and the
+# top's abstract written from its final database as the views write it
+# (the keep-out opening changes obstructions alone).
+G150_R21_TOP_LEF := $(BUILD)/g150_pins/dcss_r21.lef
+g150-r21-lefs: slot_r2 r21
+	mkdir -p $(BUILD)/g150_pins
+	VIEWS_DB=$(R21_DIR)/results/6_final.odb VIEWS_ABSTRACT=$(G150_R21_TOP_LEF) \
+	  VIEWS_KEEPOUT=$(BUILD)/g150_pins/dcss_r21_keepout.txt \
+	  $(call layout_check,flow/scripts/views_abstract.tcl) > $(BUILD)/g150_pins/dcss_r21_abstract.log 2>&1 \
+	  || { tail -20 $(BUILD)/g150_pins/dcss_r21_abstract.log; exit 1; }
+
+g150-own-checks: g150
+	$(MAKE) --no-print-directory check-scan-slot_150 check-scan-dcss_150 CHECK_STAGE=6_final
+	$(MAKE) --no-print-directory g150-scan-sim g150-xprop g150-spares g150-floorplan g150-metal5
+	$(MAKE) --no-print-directory equiv-slot_150 equiv-dcss_150 EQUIV_STAGE=6_final.odb
+	$(MAKE) --no-print-directory g150-latency
+	$(MAKE) --no-print-directory g150-incontext
+
+# ==========================================================================
+# Hand-off views of the grade
+# ==========================================================================
+# The released views steps on the grade's layouts and sign-off runs, in a
+# folder of their own. The functional SDC of each level is written from the
+# grade's constraints (the released step names the 133 MHz file), and both
+# spare lists join the manifest, which names the grade.
+G150_VIEWS       := $(BUILD)/views_g150
+G150_VIEWS_LOGS  := $(G150_VIEWS)/logs
+G150_VIEWS_FILES  = $(VIEWS_FILES) slot_spares.csv dcss_spares.csv
+G150_VIEWS_LIBS   = $(foreach corner,$(VIEWS_CORNERS),$(G150_SLOT_DELIVERED)/slot_$(corner).lib)
+G150_VIEWS_ARGS   = VIEWS=$(G150_VIEWS) VIEWS_LOGS=$(G150_VIEWS_LOGS) VIEWS_CHECK_WARNING_ALLOWED='$(R2_VIEWS_WARNINGS)' \
+                    slot_VIEWS_BUILD=slot_150 slot_VIEWS_SIGNOFF=slot_150 \
+                    dcss_VIEWS_BUILD=dcss_150 dcss_VIEWS_SIGNOFF=dcss_150 dcss_VIEWS_SLOT_LIBS="$(G150_VIEWS_LIBS)" \
+                    $(foreach corner,$(VIEWS_CORNERS),dcss_VIEWS_LIBS_$(corner)="$(VIEWS_STD_LIB_$(corner)) $(G150_SLOT_DELIVERED)/slot_$(corner).lib")
+
+G150_PINS_TOP_OLD := $(G150_R21_TOP_LEF)
+G150_PINS_TOP_NEW := $(G150_VIEWS_LOGS)/dcss_abstract.lef
+
+.PHONY: g150-views g150-views-sdc g150-pictures
+g150-views: g150
+	rm -rf $(G150_VIEWS)
+	$(MAKE) --no-print-directory views-run-slot views-run-dcss $(G150_VIEWS_ARGS)
+	$(MAKE) --no-print-directory views-slot $(G150_VIEWS_ARGS)
+	$(MAKE) --no-print-directory views-dcss $(G150_VIEWS_ARGS)
+	$(MAKE) --no-print-directory g150-views-sdc LEVEL=slot $(G150_VIEWS_ARGS)
+	$(MAKE) --no-print-directory g150-views-sdc LEVEL=dcss $(G150_VIEWS_ARGS)
+	$(MAKE) --no-print-directory views-check-slot views-check-dcss $(G150_VIEWS_ARGS)
+	$(MAKE) --no-print-directory views-blackbox $(G150_VIEWS_ARGS)
+	$(MAKE) --no-print-directory g150-spares
+	for level in slot dcss; do \
+	  cp $(BUILD)/$${level}_150/spares.csv $(G150_VIEWS)/$${level}_spares.csv && \
+	  printf '%s\t%s\n' $${level}_spares.csv $(BUILD)/$${level}_150/results/6_final.def >> $(G150_VIEWS_LOGS)/$${level}_sources.tsv || exit 1; \
+	done
+	cat $(foreach level,$(VIEWS_LEVELS) blackbox,$(G150_VIEWS_LOGS)/$(level)_sources.tsv) > $(G150_VIEWS_LOGS)/sources.tsv
+	python3 scripts/views_manifest_g150.py $(G150_VIEWS) $(G150_VIEWS_LOGS)/sources.tsv $(G150_VIEWS_FILES) \
+	  > $(G150_VIEWS_LOGS)/MANIFEST.tsv
+	mv $(G150_VIEWS_LOGS)/MANIFEST.tsv $(G150_VIEWS)/MANIFEST.tsv
+	column -t -s "$$(printf '\t')" $(G150_VIEWS)/MANIFEST.tsv
+
+# The functional SDC of LEVEL again, from the grade's constraints, with its
+# source line
+g150-views-sdc:
+	VIEWS_DB=$(call views_results,$(LEVEL))/6_final.odb VIEWS_MODE_SDC=$($(LEVEL)_150_SDC) \
+	  VIEWS_OUT=$(VIEWS_LOGS)/$(LEVEL)_func.sdc $(call views_corner_env,$(LEVEL),views_libs,views_spef) \
+	  $(call views_session,$(LEVEL)_sdc_func,flow/scripts/views_sdc.tcl)
+	python3 scripts/views_sdc.py $(VIEWS_LOGS)/$(LEVEL)_func.sdc > $(VIEWS)/$(LEVEL)_func.sdc
+	grep -q 'create_clock .*-period 6.667' $(VIEWS)/$(LEVEL)_func.sdc
+	sed -i 's#^$(LEVEL)_func.sdc\tconstraints/$(LEVEL)_func.sdc$$#$(LEVEL)_func.sdc\t$($(LEVEL)_150_SDC)#' \
+	  $(VIEWS_LOGS)/$(LEVEL)_sources.tsv
+	grep -qP '^$(LEVEL)_func.sdc\t$($(LEVEL)_150_SDC)$$' $(VIEWS_LOGS)/$(LEVEL)_sources.tsv
+
+g150-pictures:
+	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(SC_LEF) $(slot_MACRO_LEFS)" DEF=$(BUILD)/slot_150/results/6_final.def \
+	  AREA="0 0 1189.44 876.96" WIDTH=1200 IMAGE=$(BUILD)/slot_150/spares.png \
+	  openroad -gui -no_init -no_splash scripts/spares_picture.tcl > $(BUILD)/slot_150/logs/spares_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen LEFS="$(G150_TOP_VIEW_LEFS)" DEF=$(BUILD)/dcss_150/results/6_final.def \
+	  AREA="0 0 3651.36 1825.74" WIDTH=1600 IMAGE=$(BUILD)/dcss_150/spares.png \
+	  openroad -gui -no_init -no_splash scripts/spares_picture.tcl > $(BUILD)/dcss_150/logs/spares_picture.log 2>&1
+	test -s $(BUILD)/slot_150/spares.png && test -s $(BUILD)/dcss_150/spares.png

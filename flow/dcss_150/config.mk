@@ -24,3 +24,16 @@ export G150_PIN_LIST        = $(REPO)/flow/g150/dcss_pins.tsv
 # The grade's goal is 0.2 ns of setup at sign-off; the routed top reads
 # within 50 ps of it, so the ECO repairs setup up to 0.3 ns.
 export ECO_SETUP_MARGIN = 0.30
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+# With release 2.0's settings the tree builder hung the register file's
+# clock gates eight levels below the east tap and built both taps' trees
+# 1.2 ns deeper than release 2.0's (registers at 3.6 to 4.0 ns, lane 2's
+# tree 0.54 ns of skew), so that the slot branches were delayed to 4.0 ns
+# and the slots' registers came out past the 5.1 ns insertion limit. At a
+# repeat distance of 200 um the same placement gives taps' trees that end
+# at 2.9 ns (run 22; 250 and 300 um gave 3.7 and 3.8 ns).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+                  -distance_between_buffers 200 -max_skew 0.15
