@@ -247,3 +247,39 @@ G10    The trigger crosses the slots with no spare   moderate  The crossing has 
        buffer in reach, so the first layout broke              three times as spaced as a plain wire
        the driver's capacitance and slew limits
 =====  ============================================  ========  ==============================================  ================================================
+
+7 Before release 3.0
+====================
+
+Release 3.0, the 150 MHz grade, runs release 2.1's RTL unchanged at a core
+and lane period of 6.667 ns. Its plan was read for faults, and the findings
+are listed below with the run or test that covers each.
+
+=====  ============================================  ========  ==============================================  ================================================
+Id     Failing case                                  Severity  Fix                                             Covered by
+=====  ============================================  ========  ==============================================  ================================================
+H1     The testbench times some cases on the 8:3     moderate  None to the testbench, which is locked, or to   the twelve runs on the grade's RTL, at 7.5 ns in
+       ratio of the core clock to ``hclk``, at                 the RTL, which is release 2.1's. The            release 2.1's sign-off and at 6.667 ns in the
+       which a frame is 384 ``hclk`` cycles. At                verification plan, section 4.6, lists the       grade's; verification plan, sections 4.5 and 4.6
+       6.667 ns the timed joins of                             cases that only the runs at 7.5 ns reach
+       ``+test=auto_realign``, the enables of the
+       late-clock rounds and the lanes of
+       ``+test=phases`` fall at other phases
+H2     At 6.667 ns the wander is 1.98 words either   moderate  The crossings are held by timing. Each Gray     ``make g150-incontext``; the budget leaves 0.67
+       way, and the lanes of ``+test=phases`` lie              pointer bus is timed in context against 6.0 ns  ns at 6.667 ns with B_p up to 6.0 ns
+       124 to 843 ps from a core edge where 10 ps              of delay and 1.5 ns of spread at both corners,
+       is meant, so neither ``+test=wander`` nor               and the lane-to-slot latency keeps 7 T + B_p <
+       ``+test=phases`` is the worst case of the               8 T (plan 5.3)
+       lane crossings
+H3     A register stage added inside the slot        serious   The latency check compares the latency lines,   ``make g150-latency``;
+       passes the testbench, which takes the slot's            the cycle of each section's line 0 and the      ``make g150-latency-fail``, in which a slot with
+       input cycle from its output                             first DAC output cycle of release 2.1's RTL     one register added fails all 12 runs one cycle
+                                                               and the grade's, run by run at 6.667 ns         later while the testbench passes them
+                                                               (verification plan, section 4.5)
+H4     Two pending lists, ``tb/pending`` and         moderate  The project keeps ``signoff/pending`` alone     ``signoff lock``, which passes with the locked
+       ``signoff/pending``, stop every sign-off run                                                            list's single row ``*``
+H5     The slot has about 3,000 um2 of room at its   minor     Accepted: the grade keeps release 2.0's         the floorplan check at each placement trial; the
+       outline, since release 2.0's placed slot                floorplan, and each placement trial is held to  grade's placed slot at 56.9% without spares, run
+       lies 0.3 points under the floorplan check's             the bound                                       22
+       57% bound
+=====  ============================================  ========  ==============================================  ================================================

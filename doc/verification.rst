@@ -400,6 +400,75 @@ and frame marker through one more register: the testbench passes all twelve
 runs, and the check reports every compared line of every run one cycle
 later.
 
+4.6 Cases reached only at 7.5 ns
+--------------------------------
+
+Some cases of the testbench are timed on the 8:3 ratio of the core clock to
+``hclk`` at 7.5 ns, at which three ``hclk`` cycles are eight core cycles and
+a frame of 1024 core cycles, one timer period, is 384 ``hclk`` cycles. At
+6.667 ns the testbench's period is 6667 ps and three periods are 20,001 ps,
+so each ``hclk`` edge falls 1 ps earlier against ``core_clk`` than the one
+before, and the phase of ``hclk`` to ``core_clk`` repeats only after 6667
+``hclk`` cycles. A frame (6,827.008 ns) is then 341.35 ``hclk`` cycles. The
+wander is formed in whole picoseconds. Each lane edge moves up to 200 steps
+either way about its mean, in a triangle of 800 edges, and a step is the
+period in picoseconds divided by 100 and truncated, 75 ps at 7.5 ns and
+66 ps at 6.667 ns.
+
+The cases below are therefore reached as designed only at 7.5 ns. Release
+2.1's sign-off runs them there on the same RTL through the same testbench,
+and the grade's sign-off runs the twelve runs at 6.667 ns as they stand.
+Each case is listed with what the testbench intends, what it reaches at
+6.667 ns and the run of release 2.1's sign-off that covers the intent. A
+core edge is a rising edge of ``core_clk``.
+
+======================  ============================================  ==================================================  ===============================
+Case                    Intended, at 7.5 ns                           Reached at 6.667 ns                                 Run at 7.5 ns
+======================  ============================================  ==================================================  ===============================
+``auto_realign`` joins  Lane 3 is enabled at the first drive point    From one frame to the next the drive point moves    ``+test=r2 +then=auto_realign``
+                        from 500 cycles after a tick. Since a frame   7.008 ns against the core edges, modulo 20 ns, so
+                        is 384 ``hclk`` cycles, a transfer a given    the enable and each transfer timed from it fall in
+                        number of ``hclk`` cycles after the enable    one of three core cycles, set by the number of
+                        meets every join in the same cycle. Step 11   frames from the timer origin to the join's tick.
+                        finds the drive point done in the cycle       Drive points lie 3 cycles apart, and 2 only once
+                        after lane 3 finds its marker, and the        in 6667. Step 11 compares reads of joins at
+                        writes of step 12 fall in cycles t - 2, t +   different phases, and the cycles of step 12's
+                        1 and t + 4 of the marker's cycle t. Drive    writes against t were not established.
+                        points lie 2 or 3 cycles apart.
+late-clock rounds       The enable of each of the 32 rounds is        The first round's phase recurs only 6667 edges      ``+test=lane_reset``
+                        written at an ``hclk`` edge of the first      later. The search ends without it, unless one of
+                        round's phase to ``core_clk``                 the 16 edges tried lies a multiple of 6667 edges
+                        (``late_enable_phase``, the edge's time less  after the first round's, and the enable is written
+                        that of core edge 0, modulo T). The edges     at the edge 16 after the first tried, at a phase
+                        take three phases, 1,250, 3,750 and 6,250 ps  of its own. The resets are still released (8 + r)
+                        after a core edge, so the search over 16      T before that edge, so the release and the enable
+                        edges ends within three. The enable then      keep one phase within a round. The phase of each
+                        lands a fixed number of core cycles after     round, and whether every count of cycles off is
+                        its drive point, and the resets, released (8  still reached, were not established.
+                        + r) T before it, hold the read state of
+                        round r off r cycles longer than in round 0.
+``phases`` lanes        Lanes 0 and 1, at phases of 10 and -10 ps     200 steps fall 134 ps short of 2 words, so lane 0   ``+test=phases``
+                        with wander, lie 10 ps after and 10 ps        lies 144 ps after a core edge at its earliest
+                        before a core edge at both extremes of the    point and 124 ps before one at its latest, and
+                        wander. Lanes 2 and 3, without wander, lie    lane 1 124 ps after and 144 ps before. Lane 0
+                        10 ps before and after one (7,490 ps at skew  comes within 10 ps of a core edge only at its mean
+                        3 and 7,510 ps at skew 2, that is 4 T - 10    (10 ps after) and 101 steps after it (9 ps after),
+                        ps and 3 T + 10 ps). Lanes 0 and 1 are 6      and lane 1 at its mean and 101 steps before it, 10
+                        words apart.                                  and 9 ps before one. Lanes 2 and 3 lie 823 and 843
+                                                                      ps after a core edge (4 T + 823 ps and 3 T + 843
+                                                                      ps), since their phases exceed the period. Lanes 0
+                                                                      and 1 stay 6 words apart.
+2 words of wander       Each lane with wander moves up to 200 steps   A step is 66 ps (6667 / 100, truncated), so the     ``+test=wander`` and every run
+                        of 75 ps either way, 15,000 ps or exactly 2   lanes move 13,200 ps either way, 1.980 words        with wander
+                        words, 4 words peak to peak. ``wander``       (3.960 peak to peak), and lane periods step
+                        aligns twice within it, and every run with    between 6,601 and 6,733 ps. The latency bound adds
+                        wander checks the latency bound at the full   the same 13,200 ps, so it is checked at 1.98
+                        2 words.                                      words.
+======================  ============================================  ==================================================  ===============================
+
+At 6.667 ns the worst case of the lane crossings is therefore shown by
+timing, not by the testbench (design review, section 7).
+
 5 Own checks
 ============
 
@@ -511,3 +580,7 @@ realign taken without ``AUTO_REALIGN`` (step 4) and bit 8 of ``LANE_CTRL``
 read as 1 (step 1). A second draw (``--seed 2``) left the
 two aligner survivors of the last rows of the table, and nine in units that
 release 2.1 does not change, which remain open.
+
+Release 3.0 changes no RTL, so the bars of the mutant check are met by the
+draw of the grade's sign-off on units that are unchanged, and no survivor
+can lie in a changed unit, since there is none.

@@ -63,21 +63,21 @@ set_input_delay  {*}$fabric -min  0.0 $ahb_inputs
 set_output_delay {*}$fabric -max 10.0 $ahb_outputs
 set_output_delay {*}$fabric -min  0.0 $ahb_outputs
 
-# scan chains, half a cycle (3.3 of 6.667 ns) of the clock that each chain runs on here:
+# scan chains, half a cycle (3.34 of 6.667 ns) of the clock that each chain runs on here:
 # 0 to 15 the slots and 21 to 23 the top on core_clk, 16 to 19 the lanes,
 # 20 the AHB side
 foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 21 22 23} {
-    set_input_delay  {*}$core -max 3.3 [get_ports "scan_in\[$bit\]"]
+    set_input_delay  {*}$core -max 3.34 [get_ports "scan_in\[$bit\]"]
     set_input_delay  {*}$core -min 0.0  [get_ports "scan_in\[$bit\]"]
-    set_output_delay {*}$core -max 3.3 [get_ports "scan_out\[$bit\]"]
+    set_output_delay {*}$core -max 3.34 [get_ports "scan_out\[$bit\]"]
     set_output_delay {*}$core -min 0.0  [get_ports "scan_out\[$bit\]"]
 }
 foreach lane {0 1 2 3} {
     set outside [at_mean_arrival lane${lane}_clk]
     set bit     [expr {16 + $lane}]
-    set_input_delay  {*}$outside -max 3.3 [get_ports "scan_in\[$bit\]"]
+    set_input_delay  {*}$outside -max 3.34 [get_ports "scan_in\[$bit\]"]
     set_input_delay  {*}$outside -min 0.0  [get_ports "scan_in\[$bit\]"]
-    set_output_delay {*}$outside -max 3.3 [get_ports "scan_out\[$bit\]"]
+    set_output_delay {*}$outside -max 3.34 [get_ports "scan_out\[$bit\]"]
     set_output_delay {*}$outside -min 0.0  [get_ports "scan_out\[$bit\]"]
 }
 set_input_delay  {*}$fabric -max 10.0 [get_ports {scan_in[20]}]

@@ -52,7 +52,7 @@ set_timing_derate -late  1.05 -net_delay
 #                                        register and buffers the reset
 #   coef_ack, coef_rdata,  3.3    3.367  into the register file
 #   stat_*
-#   scan_*                 3.3    3.367  half the cycle, as for any port
+#   scan_*                 3.34   3.327  half the cycle, as for any port
 #
 # The phase steps can change while the slot runs, so the cfg_ ports keep
 # single-cycle timing like the rest.
@@ -75,7 +75,7 @@ set register_outputs [get_ports {coef_ack coef_rdata* stat_running stat_clip}]
 set_output_delay {*}$core -max 3.3 $register_outputs
 set_output_delay {*}$core -min 0.0  $register_outputs
 
-set_input_delay  {*}$core -max 3.3 [get_ports scan_in*]
+set_input_delay  {*}$core -max 3.34 [get_ports scan_in*]
 set_input_delay  {*}$core -min 0.0  [get_ports scan_in*]
-set_output_delay {*}$core -max 3.3 [get_ports scan_out*]
+set_output_delay {*}$core -max 3.34 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0  [get_ports scan_out*]
