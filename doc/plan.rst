@@ -38,8 +38,9 @@ Clock                Period       Logic
 ``hclk``             20 ns        AHB-Lite subordinate and the ``hclk`` side of the bridge
 ===================  ===========  ================================================================
 
-The lane clocks have the core clock's frequency but an unknown, wandering
-phase, so every lane-to-core path is a clock-domain crossing. The block has
+The 150 MHz grade (release 3.0) runs the core and lane clocks at 6.667 ns,
+as section 12 gives. The lane clocks have the core clock's frequency but an
+unknown, wandering phase, so every lane-to-core path is a clock-domain crossing. The block has
 two modes. In ``func`` both ``test_mode`` and ``scan_en`` are 0. In
 ``shift`` (25 MHz, 40 ns) both are 1, and test clock multiplexers drive the
 lane and fabric trees from ``core_clk``.
@@ -751,3 +752,142 @@ core clock's insertion and skew.
 The RTL is frozen at commit 969ce74, the RTL of the first whole sign-off
 runs. A later change of the RTL needs a reason from a sign-off report, a
 review finding or a failing test, and is recorded in runs/.
+
+12 The 150 MHz grade (release 3.0)
+==================================
+
+12.1 Clocks and channels
+------------------------
+
+The grade runs the core clock and the four lane clocks at 150 MHz, still
+mesochronous with each other. Every other target of this specification
+holds as written, and the function is release 2.1's bit for bit. The grade
+is laid out from release 2.1's RTL with release 2.0's floorplan, pins,
+grid, scan, spares and clock trunk, so that a chip can take either grade.
+The clocks of the grade are listed below.
+
+===================  ===========  ==========================================
+Clock                Period       Grade against 133 MHz
+===================  ===========  ==========================================
+``core_clk``         6.667 ns     shorter by 0.833 ns
+``lane0_clk`` to     6.667 ns     shorter by 0.833 ns, one word a cycle
+``lane3_clk``
+``hclk``             20 ns        unchanged
+shift mode           40 ns        unchanged, all trees on ``core_clk``
+===================  ===========  ==========================================
+
+A slot still takes one complex sample per core cycle, so the sample rate is
+150 Msps and every channel width of section 4 scales by 150 / 133.33 =
+1.125. The channels of 3 to 27 MHz at 133 MHz are 3.4 to 30.4 MHz wide at
+150 MHz, and the lane PHY must deliver one word per 6.667 ns. The latency
+table of section 6 holds in core cycles, the slot's D_slot stays 40 cycles
+for every R (section 4.7), and a slot output reaches the DAC port in
+exactly 4 cycles. The lane-to-slot bound 7 T + B_p < 8 T of section 5.3
+leaves 0.667 ns with B_p up to 6.0 ns.
+
+12.2 Memory read budget
+-----------------------
+
+Each SRAM's read data go straight to one capture register: ``u_dec_state``
+to the decimating filter's sample registers, ``u_int_state`` to the
+interpolating filter's, and ``u_coef`` to ``coef_word``. The slow views
+give a clock to output of 5.0 to 5.6 ns over the load and slew tables,
+5.3 to 5.8 ns with the 5% late derate. With the capture flop's setup
+(0.32 to 0.34 ns for ``sg13g2_sdfrbpq``) and 0.2 ns of uncertainty, the
+cycle leaves the wire, the gates and the clock skew between the macro's
+clock pin and its capture register the figures below. The write and address
+sides are timed against the same clock pins, with the SRAMs' own setup
+(negative on the data pins).
+
+=============  ============  ==================  ==================  ==============================
+SRAM           Side          Clock to output     Left for wire,      Release 2.1 at 6.667 ns (run
+                             (derated, at load)  gates and skew      22)
+=============  ============  ==================  ==================  ==============================
+u_dec_state    read (B)      5.59 ns             0.53 ns             gates 0.51 ns, skew -0.10 ns,
+                                                                     slack -0.080 ns
+u_int_state    read (B)      5.58 ns             0.54 ns             gates 0.50 ns, skew -0.01 ns,
+                                                                     slack +0.044 ns
+u_coef         read (A)      5.48 ns             0.66 ns             gates 0.50 ns, skew -0.01 ns,
+                                                                     slack +0.146 ns
+u_int_state    write (A)     input setup -0.80   6.67 - 0.2 - path   slack +0.95 ns (filter total
+                                                                     through rounding)
+u_dec_state,   write,        input setup -0.52   6.67 - 0.2 - path   slack above 2.0 ns
+u_coef         address       to +0.57
+=============  ============  ==================  ==================  ==============================
+
+The read side cannot meet the grade's 0.2 ns of slack with a buffer and
+the valid mask between macro and register (0.5 ns) and the macro clocked
+with its registers. Moving the mask behind the sample register was
+weighed and rejected: the sample-to-product class has +0.357 ns at 6.667 ns
+(run 22), and the mask's AND gate (0.25 ns) would take it below the goal.
+The read port's clock pin is instead clocked ahead of its capture
+registers. After the tree is built, each read clock pin (``B_CLK`` of the
+two-port SRAMs, ``A_CLK`` of ``u_coef``) is driven by a buffer of its own
+from the tree net that lets it lead the mean arrival of its capture
+registers by 0.35 ns within 0.15 ns, at the slow corner. A lead of 0.35 ns
+covers the 0.28 ns that the worst class lacks at the goal with 70 ps of
+reserve for routing. It costs the read port's address and enable paths
+and, at ``u_coef``, the write paths the same 0.35 ns, which their slack of
+more than 2 ns covers. The two-port SRAMs' write clocks stay on their
+leaves, so ``u_int_state``'s write side keeps its +0.95 ns. Hold into the
+SRAMs gains the lead, and hold at the capture registers, behind a clock to
+output of over 1.5 ns at the fast corner, is not affected. The lead adds
+at most 0.35 ns to the core clock's skew, within the limit of 0.8 ns.
+
+12.3 Port budgets
+-----------------
+
+The slot's port budgets keep release 2.1's split of the cycle and are
+rounded down for the slot to 10 ps. The top times each spine path whole
+against the slot's timing views, and so also charges the 5% late derate on
+its launch tree and the 5% early derate on the slot branch and the slot's
+own tree past the hub, where the slot and top branches part (about 2.1 ns
+on each side at the slow corner, run 22). That costs about 0.2 ns of every
+spine path, which the top's share covers, since its select and spine
+registers use less than half of it. The budgets are given below.
+
+================================  ========  ========  =====================================
+Ports                             Top       Slot      Outside the slot
+================================  ========  ========  =====================================
+``in_*``                          4.0 ns    2.667 ns  select register and spine wire
+``out_*``                         4.0 ns    2.667 ns  spine wire into the spine register
+``cfg_*``, coefficient inputs,    2.65 ns   4.017 ns  register file or reset synchronizer
+``rst_n``
+``coef_ack``, ``coef_rdata``,     3.3 ns    3.367 ns  into the register file
+``stat_*``
+``scan_*``                        3.34 ns   3.327 ns  half the cycle, as for any port
+================================  ========  ========  =====================================
+
+With release 2.1's register input budget of 3.0 ns, the slot's reset and
+configuration inputs read +0.183 ns at 6.667 ns (run 22), below the goal.
+At 2.65 ns, the top's share of the 0.4 of the cycle that release 2.1 gave
+it, the class has more than 0.5 ns; the top's side of the same paths had
+over 2.9 ns of slack in release 2.1 in context. The top's own budgets
+(lanes 3.0 and 0.5 ns, DAC 3.4 ns, AHB-Lite 10 ns) are the specification's
+and do not change. The exceptions of release 2.1 keep their reasons: the
+6.0 ns bounds on the Gray pointers, the buffer reads, the bridge and the
+asynchronous resets stay below the 6.667 ns cycle.
+
+12.4 Classes of paths at 6.667 ns
+---------------------------------
+
+Release 2.1's routed levels, timed at 6.667 ns with the grade's
+constraints on sign-off's extraction (run 22), miss the grade's 0.2 ns of
+setup slack in the classes below. Each gets one fix at its cause.
+
+=======================================  ===========  ========================  ==================================
+Class                                    Slack        Cause                     Fix
+=======================================  ===========  ========================  ==================================
+u_dec_state read to the decimating       -0.080 ns    clock to output 5.59 ns,  clock: read port 0.35 ns ahead of
+filter's ``sample_i`` and ``sample_q``                mask and buffer 0.51 ns,  its capture registers (12.2)
+                                                      skew -0.10 ns
+u_int_state read to the interpolating    +0.044 ns    as above                  clock, as above
+filter's ``sample_i`` and ``sample_q``
+u_coef read to ``coef_word``             +0.146 ns    as above, 5.48 ns         clock, as above
+``rst_n`` and settings into the slot     +0.183 ns    release 2.1's 3.0 ns      constraint: budget of 2.65 ns
+                                                      budget at 6.667 ns        (12.3)
+=======================================  ===========  ========================  ==================================
+
+No class of the top misses alone (worst +0.410 ns, a slot's scan output),
+and in context the top reads +0.317 ns and the slots the SRAM class.
+The grade therefore changes no RTL, and no cycle is added on any path.

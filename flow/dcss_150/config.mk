@@ -37,3 +37,10 @@ export ECO_SETUP_MARGIN = 0.30
 # at 2.9 ns (run 22; 250 and 300 um gave 3.7 and 3.8 ns).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
                   -distance_between_buffers 200 -max_skew 0.15
+
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+# Release 2.0's clusters and rules, but a spread cluster with no free
+# place near the middle of its square is left to the cover clusters.
+export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/g150/dcss_spares.tcl
