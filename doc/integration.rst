@@ -557,3 +557,45 @@ Level      Pin                       Reason
 =========  ========================  ==================================================
 none                                 no pin moved
 =========  ========================  ==================================================
+
+12 The 150 MHz grade
+====================
+
+Release 3.0 is the 150 MHz grade of the block: the core clock and the four
+lane clocks run at 6.667 ns, ``hclk`` at 20 ns and scan shift at 40 ns, and
+the function, ports, registers, outline, pins, supply pins and keep-out are
+release 2.1's. A chip can take either grade without a change of its own
+floorplan, since the pin check holds every pin of both abstracts to
+release 2.1's (section 11). The views of each grade are kept apart as
+below.
+
+=================  ==========================  ===================================
+Grade              Views                       Built by
+=================  ==========================  ===================================
+133 MHz, release   ``build/views_r21``         ``make signoff-r21``
+2.1
+150 MHz, release   ``build/views_g150``, the   ``make signoff``
+3.0                manifest's first line
+                   names the grade
+=================  ==========================  ===================================
+
+The GDS, netlists, Liberty, SPEF and SDC differ between the grades and must
+not be mixed. The functional SDC of the grade defines ``core_clk`` and the
+lane clocks at 6.667 ns and keeps every budget of section 2 in ns: lane
+inputs 0.5 to 3.0 ns, DAC outputs 0 to 3.4 ns, AHB-Lite 0 to 10 ns. Inside
+each slot the SRAMs' read ports are clocked ahead of the registers that
+capture their data (specification, section 12.2), which the slot's timing
+views already contain.
+
+At 150 MHz each lane PHY must deliver one word per 6.667 ns on its
+recovered clock, with the wander of section 9 (the bench moves a lane by
+just under 2 words either way at 6.667 ns). The PHY's word outputs must
+reach the block's ports between 0.5 and 3.0 ns after the block's mean
+``lane_clk`` arrival, as at 133 MHz. The black-box PHY view of section 4.1,
+with 0.90 to 2.60 ns of clock to output, still leaves 0.4 ns on each side,
+because the budget is the same in ns; what the grade takes from the PHY is
+the 0.833 ns shorter cycle of the aligner's read side, which the
+specification's 7 T + B_p < 8 T still meets with 0.667 ns to spare. The
+frame timer's 1024 core cycles last 6.83 us at 150 MHz, so software that
+times a realign in microseconds must scale it by 133.33 / 150.
+

@@ -18,22 +18,16 @@ class of paths below the grade's goal of +0.20 ns at the slow corner, with
 the shares of its worst path. Skew is the capture clock less the launch
 clock, after pessimism removal.
 
-=========================  =========  =====  ======  =====  =====  =====  ======  ==================
-Class                      Slack      Ends   Depth   Launch Cells  Wires  Skew    Fix
-=========================  =========  =====  ======  =====  =====  =====  ======  ==================
-u_dec_state read to        -0.080 ns  16     2       5.594  0.506  0.010  -0.095  SRAM read clock
-``sample_i`` (decimator)                                                          ahead (plan 12.2)
-u_int_state read to        +0.044 ns  16     2       5.577  0.495  0.009  -0.008  same
-``sample_i`` (interpolator)
-u_dec_state read to        +0.052 ns  16     2       5.574  0.417  0.004  -0.095  same
-``sample_q``
-u_int_state read to        +0.140 ns  16     2       5.570  0.396  0.002  -0.033  same
-``sample_q``
-u_coef read to             +0.146 ns  32     2       5.484  0.498  0.003  -0.010  same
-``coef_word``
-``rst_n`` into the slot    +0.183 ns  3      14      --     2.886  0.062  +1.025  budget 2.65 ns
-(release 2.1's 3.0 ns)                                                            (plan 12.3)
-=========================  =========  =====  ======  =====  =====  =====  ======  ==================
+=====================================================  =========  ====  =====  ======  =====  =====  ======  =================================
+Class                                                  Slack      Ends  Depth  Launch  Cells  Wires  Skew    Fix
+=====================================================  =========  ====  =====  ======  =====  =====  ======  =================================
+u_dec_state read to ``sample_i`` (decimator)           -0.080 ns  16    2      5.594   0.506  0.010  -0.095  SRAM read clock ahead (plan 12.2)
+u_int_state read to ``sample_i`` (interpolator)        +0.044 ns  16    2      5.577   0.495  0.009  -0.008  same
+u_dec_state read to ``sample_q``                       +0.052 ns  16    2      5.574   0.417  0.004  -0.095  same
+u_int_state read to ``sample_q``                       +0.140 ns  16    2      5.570   0.396  0.002  -0.033  same
+u_coef read to ``coef_word``                           +0.146 ns  32    2      5.484   0.498  0.003  -0.010  same
+``rst_n`` into the slot (release 2.1's 3.0 ns budget)  +0.183 ns  3     14     --      2.886  0.062  +1.025  budget 2.65 ns (plan 12.3)
+=====================================================  =========  ====  =====  ======  =====  =====  ======  =================================
 
 Every other class of the slot had +0.319 ns or more, the top alone +0.410
 ns (a slot's scan output through the spine). In context the top read
@@ -68,6 +62,8 @@ s3     slot, scan port budgets 3.34 ns (sign-off's rule    +0.364 / +0.076 ns  s
        of half the cycle)                                                      half the cycle at least
 t4     top on s3                                           spares stopped      squares on the spine with no free
                                                                                cluster site within 240 um
+t5     top, places on the edge of a blocked area dropped   +0.431 / +0.112 ns  768 spares in 91 clusters, taps at
+       from the spare hook's list (``flow/g150``)                              2.61 ns, lane skew 0.17 to 0.25 ns
 =====  ==================================================  ==================  =================================
 
 Trial s1's SRAM read clocks, from the hook's report:
@@ -91,3 +87,37 @@ the same placement) did not either. At a repeat distance of 200 um the
 builder reached the taps' registers at 2.9 ns; 250 and 300 um gave 3.7 and
 3.8 ns. The grade keeps 200 um and the flat check of insertion and skew
 (section 4 of run 23) confirms it.
+
+The spare hook of release 2.0 counts a point on the edge of a blocked area
+as free. On the grade's placement its lattice of squares came to rest with
+nine squares along the spine, whose only places were 48 points on the
+south slot row's edge (slot pins projected out of the macro), and no
+cluster fits within 240 um of them: the spine and the channel carry wires
+only. The grade's copy of the hook drops the 60 places that a box of
+0.1 um round them does not fit, and the spare check then finds every rule
+met (section 3).
+
+3 Final layouts
+===============
+
+Trials s3 and t5 are the grade's layouts. The flow's own figures at the
+end, and the project's checks run on them before sign-off, are below.
+
+=======================================  ==================  ==================
+Figure                                   Slot (s3)           Top (t5)
+=======================================  ==================  ==================
+setup, slow, func (flow)                 +0.364 ns           +0.431 ns
+hold, fast, func (flow)                  +0.076 ns           +0.112 ns
+floorplan check, cells and macros        56.9% (placed,      67.7%
+                                         without spares)
+spares                                   501 (464 gates,     768 (728 gates,
+                                         37 flops)           40 flops)
+largest distance to a gate / a flop      123.5 / 237.4 um    123.1 / 239.9 um
+pins against release 2.1                 218, none moved     see run 23
+=======================================  ==================  ==================
+
+Equivalence of both final netlists with the grade's RTL, the scan shift
+simulation of all 28 chains, the four-state start-up on the slot's
+synthesis and the top's final netlist, the Metal5 keep-out (and its
+seen-to-fail case) and the latency check (12 runs equal to release 2.1's)
+passed on these layouts.
