@@ -121,3 +121,9 @@ simulation of all 28 chains, the four-state start-up on the slot's
 synthesis and the top's final netlist, the Metal5 keep-out (and its
 seen-to-fail case) and the latency check (12 runs equal to release 2.1's)
 passed on these layouts.
+
+A whole sign-off of the slot on these layouts (``signoff run
+signoff/slot_150.toml``, working folder, 6 threads, 36 minutes) passed 29
+checks with setup +0.371 ns and hold +0.086 ns, every goal met, and failed
+only ``record``, since runs/signoff.csv had no rows for the grade yet; the
+clean run of run 23 records them.

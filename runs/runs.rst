@@ -62,4 +62,11 @@ Run    Level and commit            Stage        WNS       TNS        Hold      O
 20     dcss_r21, d837f1b           sign-off     +0.782    0          +0.095    0         0      6.67         20_release_2_1_eco.rst
 21     slot_r2, 9bbca33            release      +0.761    0          +0.103    0         0      1.04         21_release_2_1.rst
 21     dcss_r21, 9bbca33           release      +0.782    0          +0.095    0         0      6.67         21_release_2_1.rst
+22     slot_r2 at 6.667 ns         timing       -0.080    --         +0.103    --        --     1.04         22_g150_layout.rst
+22     dcss_r21 at 6.667 ns        timing       +0.410    0          +0.095    --        --     6.67         22_g150_layout.rst
+22     slot_150, trial s1          routed       +0.395    0          +0.110    0         --     1.04         22_g150_layout.rst
+22     dcss_150, trial t1          routed       -0.451    -9.876     +0.113    --        --     6.67         22_g150_layout.rst
+22     slot_150, trial s3          routed       +0.364    0          +0.076    0         --     1.04         22_g150_layout.rst
+22     dcss_150, trial t5          routed       +0.431    0          +0.112    --        --     6.67         22_g150_layout.rst
+22     slot_150, 1718174           sign-off     +0.371    0          +0.086    0         0      1.04         22_g150_layout.rst
 =====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  ============================
