@@ -310,7 +310,7 @@ ci-g150:
 	  -j $(THREADS) --out $(CI_OUT)/dcss_150.early
 	$(MAKE) --no-print-directory check-scan-slot_150 check-scan-dcss_150
 	$(MAKE) --no-print-directory g150-scan-sim
-	$(MAKE) --no-print-directory g150-xprop XPROP_NETS="$(BUILD)/slot_150/synth/slot_150.v $(BUILD)/dcss_150/synth/dcss_150.v"
+	$(MAKE) --no-print-directory g150-xprop G150_XPROP_NETS="$(BUILD)/slot_150/synth/slot_150.v $(BUILD)/dcss_150/synth/dcss_150.v"
 	$(MAKE) --no-print-directory g150-latency
 
 # The grade's slot through global placement, then its constraints, macros

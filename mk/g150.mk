@@ -189,9 +189,11 @@ g150-scan-sim:
 	$(MAKE) --no-print-directory scan-sim SCAN_DIR=$(G150_VERIFY)/scan \
 	  SCAN_ARGS="$(call scan_source,slot_150) $(BUILD)/slot_150/scan_chains.txt $(call scan_source,dcss_150) $(BUILD)/dcss_150/scan_chains.txt"
 
+# CI, which builds the top through placement only, gives the top's
+# synthesis instead of its final netlist.
+G150_XPROP_NETS ?= $(BUILD)/slot_150/synth/slot_150.v $(BUILD)/dcss_150/results/6_final.v
 g150-xprop: r21-src
-	$(MAKE) --no-print-directory xprop RTL="$(G150_RTL)" XPROP_DIR=$(G150_VERIFY)/xprop \
-	  XPROP_NETS="$(BUILD)/slot_150/synth/slot_150.v $(BUILD)/dcss_150/results/6_final.v"
+	$(MAKE) --no-print-directory xprop RTL="$(G150_RTL)" XPROP_DIR=$(G150_VERIFY)/xprop XPROP_NETS="$(G150_XPROP_NETS)"
 
 g150-spares:
 	$(MAKE) --no-print-directory spares-check LEVEL=slot SPARE_BUILD=slot_150 DEF=$(BUILD)/slot_150/results/6_final.def
