@@ -17,6 +17,25 @@ dcss,setup_slack_ns,0.498584
 dcss,synth_cells,8043
 dcss,timed_endpoints,14165
 dcss,wire_length_um,2.89909e+06
+dcss_150,bench_cycles,10455
+dcss_150,bench_lane_latency_cycles,2.171
+dcss_150,bench_output_rate,1
+dcss_150,bench_workload_end_ns,69107
+dcss_150,bench_workload_start_ns,34765
+dcss_150,cell_area_um2,294673
+dcss_150,core_area_um2,6.54727e+06
+dcss_150,die_area_um2,6.66643e+06
+dcss_150,excepted_endpoints,1820
+dcss_150,exceptions,18
+dcss_150,hold_slack_ns,0.098175
+dcss_150,max_delays_ns,6
+dcss_150,output_rate_msps,149.993
+dcss_150,period_ns,6.667
+dcss_150,power_mw,121.566
+dcss_150,setup_slack_ns,0.559507
+dcss_150,synth_cells,8188
+dcss_150,timed_endpoints,14369
+dcss_150,wire_length_um,3.03772e+06
 dcss_eco1,bench_cycles,10437
 dcss_eco1,bench_lane_latency_cycles,2.263
 dcss_eco1,bench_output_rate,1
@@ -88,6 +107,23 @@ slot,setup_slack_ns,0.576751
 slot,synth_cells,22953
 slot,timed_endpoints,8438
 slot,wire_length_um,978415
+slot_150,bench_cycles,10455
+slot_150,bench_lane_latency_cycles,2.171
+slot_150,bench_output_rate,1
+slot_150,bench_workload_end_ns,69107
+slot_150,bench_workload_start_ns,34765
+slot_150,cell_area_um2,376278
+slot_150,core_area_um2,1.02575e+06
+slot_150,die_area_um2,1.04309e+06
+slot_150,excepted_endpoints,0
+slot_150,exceptions,4
+slot_150,hold_slack_ns,0.085563
+slot_150,period_ns,6.667
+slot_150,power_mw,25.6487
+slot_150,setup_slack_ns,0.370737
+slot_150,synth_cells,23089
+slot_150,timed_endpoints,8438
+slot_150,wire_length_um,1.02538e+06
 slot_r2,bench_cycles,10437
 slot_r2,bench_lane_latency_cycles,2.263
 slot_r2,bench_output_rate,1
