@@ -69,4 +69,7 @@ Run    Level and commit            Stage        WNS       TNS        Hold      O
 22     slot_150, trial s3          routed       +0.364    0          +0.076    0         --     1.04         22_g150_layout.rst
 22     dcss_150, trial t5          routed       +0.431    0          +0.112    --        --     6.67         22_g150_layout.rst
 22     slot_150, 1718174           sign-off     +0.371    0          +0.086    0         0      1.04         22_g150_layout.rst
+23     slot_150, 1718174           sign-off     +0.371    0          +0.086    0         0      1.04         23_g150_signoff.rst
+23     dcss_150, 1718174           sign-off     +0.560    0          +0.098    0         0      6.67         23_g150_signoff.rst
+23     dcss_150 in context         flat timing  +0.369    0          +0.083    --        --     6.67         23_g150_signoff.rst
 =====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  ============================
