@@ -72,4 +72,6 @@ Run    Level and commit            Stage        WNS       TNS        Hold      O
 23     slot_150, 1718174           sign-off     +0.371    0          +0.086    0         0      1.04         23_g150_signoff.rst
 23     dcss_150, 1718174           sign-off     +0.560    0          +0.098    0         0      6.67         23_g150_signoff.rst
 23     dcss_150 in context         flat timing  +0.369    0          +0.083    --        --     6.67         23_g150_signoff.rst
+24     slot_150, b6e84de           release      +0.371    0          +0.086    0         0      1.04         24_release_3_0.rst
+24     dcss_150, b6e84de           release      +0.560    0          +0.098    0         0      6.67         24_release_3_0.rst
 =====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  ============================
