@@ -832,7 +832,10 @@ more than 2 ns covers. The two-port SRAMs' write clocks stay on their
 leaves, so ``u_int_state``'s write side keeps its +0.95 ns. Hold into the
 SRAMs gains the lead, and hold at the capture registers, behind a clock to
 output of over 1.5 ns at the fast corner, is not affected. The lead adds
-at most 0.35 ns to the core clock's skew, within the limit of 0.8 ns.
+at most 0.35 ns to the core clock's skew, within the limit of 0.8 ns. In
+the grade's final slot the read sides have +0.36 to +0.67 ns, the write
+side of ``u_int_state`` +1.07 ns and every other write and address path
+over 3 ns (run 22), so each SRAM meets its budget on both sides.
 
 12.3 Port budgets
 -----------------
@@ -873,20 +876,20 @@ asynchronous resets stay below the 6.667 ns cycle.
 
 Release 2.1's routed levels, timed at 6.667 ns with the grade's
 constraints on sign-off's extraction (run 22), miss the grade's 0.2 ns of
-setup slack in the classes below. Each gets one fix at its cause.
+setup slack in the classes below. Each gets one fix at its cause. The
+slack after the fix is that of the grade's final slot on its own
+extraction (run 22); sign-off reads +0.371 ns for the worst (run 23).
 
-=======================================  ===========  ========================  ==================================
-Class                                    Slack        Cause                     Fix
-=======================================  ===========  ========================  ==================================
-u_dec_state read to the decimating       -0.080 ns    clock to output 5.59 ns,  clock: read port 0.35 ns ahead of
-filter's ``sample_i`` and ``sample_q``                mask and buffer 0.51 ns,  its capture registers (12.2)
-                                                      skew -0.10 ns
-u_int_state read to the interpolating    +0.044 ns    as above                  clock, as above
-filter's ``sample_i`` and ``sample_q``
-u_coef read to ``coef_word``             +0.146 ns    as above, 5.48 ns         clock, as above
-``rst_n`` and settings into the slot     +0.183 ns    release 2.1's 3.0 ns      constraint: budget of 2.65 ns
-                                                      budget at 6.667 ns        (12.3)
-=======================================  ===========  ========================  ==================================
+===========================================================  =========  ===============================================================  =====================================  =========
+Class                                                        Before     Cause                                                            Fix                                    After
+===========================================================  =========  ===============================================================  =====================================  =========
+u_dec_state read to the decimating filter's ``sample_i``     -0.080 ns  clock to output 5.59 ns, mask and buffer 0.51 ns, skew -0.10 ns  clock: read port 0.35 ns ahead (12.2)  +0.391 ns
+u_dec_state read to ``sample_q``                             +0.052 ns  as above                                                         clock, as above                        +0.576 ns
+u_int_state read to the interpolating filter's ``sample_i``  +0.044 ns  as above                                                         clock, as above                        +0.364 ns
+u_int_state read to ``sample_q``                             +0.140 ns  as above                                                         clock, as above                        +0.393 ns
+u_coef read to ``coef_word``                                 +0.146 ns  as above, 5.48 ns                                                clock, as above                        +0.668 ns
+``rst_n`` and settings into the slot                         +0.183 ns  release 2.1's 3.0 ns budget                                      constraint: 2.65 ns (12.3)             +1.188 ns
+===========================================================  =========  ===============================================================  =====================================  =========
 
 No class of the top misses alone (worst +0.410 ns, a slot's scan output),
 and in context the top reads +0.317 ns and the slots the SRAM class.
