@@ -66,6 +66,10 @@ t5     top, places on the edge of a blocked area dropped   +0.431 / +0.112 ns  7
        from the spare hook's list (``flow/g150``)                              2.61 ns, lane skew 0.17 to 0.25 ns
 =====  ==================================================  ==================  =================================
 
+The sign-off configurations with their goals (+0.20 ns of setup, +0.05 ns
+of hold, both modes, both levels) were committed after trial s1, while the
+top's first layout ran and before any sign-off run; they were never changed.
+
 Trial s1's SRAM read clocks, from the hook's report:
 
 ==============================  ===========  ===========  ==========
