@@ -1,0 +1,84 @@
+{
+  "top": "slot",
+  "files": [
+    "build/sp/src/rtl/dcss_tables_pkg.sv",
+    "build/sp/src/rtl/round_saturate.sv",
+    "build/sp/src/rtl/nco.sv",
+    "build/sp/src/rtl/complex_mixer.sv",
+    "build/sp/src/rtl/cic_decimator.sv",
+    "build/sp/src/rtl/fir_decimator.sv",
+    "build/sp/src/rtl/fir_interpolator.sv",
+    "build/sp/src/rtl/cic_interpolator.sv",
+    "build/sp/src/rtl/sram_1p_256x32.sv",
+    "build/sp/src/rtl/clock_gate.sv",
+    "build/sp/src/rtl/slot.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 6.667,
+      "target_ns": 6.667
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "dcss_tb",
+    "files": [
+      "build/sp/src/rtl/sync_2ff.sv",
+      "build/sp/src/rtl/reset_sync.sv",
+      "build/sp/src/rtl/clock_mux.sv",
+      "build/sp/src/rtl/lane_buffer.sv",
+      "build/sp/src/rtl/lane_aligner.sv",
+      "build/sp/src/rtl/input_crossbar.sv",
+      "build/sp/src/rtl/ahb_subordinate.sv",
+      "build/sp/src/rtl/register_bridge.sv",
+      "build/sp/src/rtl/register_file.sv",
+      "build/sp/src/rtl/ahb_registers.sv",
+      "build/sp/src/rtl/stack_adder.sv",
+      "build/sp/src/rtl/dcss.sv",
+      "build/sp/src/tb/ahb_manager.sv",
+      "build/sp/src/tb/dcss_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_slot0",
+    "plusargs": [
+      "+test=r2 +then=auto_realign",
+      "+test=r5 +then=far_lane",
+      "+test=r16",
+      "+test=workload",
+      "+test=phases",
+      "+test=wander",
+      "+test=lane_reset",
+      "+test=core_reset",
+      "+test=hreset +then=frame_length",
+      "+test=running_slot",
+      "+test=rate_change",
+      "+test=late_lane +then=early_enable"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dcss_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/slot_sp/config.mk",
+    "sdc": [
+      "constraints/g150/slot_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
