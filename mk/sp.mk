@@ -15,10 +15,11 @@ SP_RTL       = $(patsubst rtl/%,$(SP_SRC)/rtl/%,$(RTL))
 SP_VERIFY   := $(SP)/verify
 SP_SCRIPTS  := $(sort $(wildcard flow/sp/*.tcl flow/sp/*.tsv))
 
-slot_sp_SDC        = $(slot_150_SDC)
-slot_sp_CHECK_SDCS = $(slot_150_CHECK_SDCS)
-dcss_sp_SDC        = $(dcss_150_SDC)
-dcss_sp_CHECK_SDCS = $(dcss_150_CHECK_SDCS)
+slot_sp_SDC         = $(slot_150_SDC)
+slot_sp_CHECK_SDCS  = $(slot_150_CHECK_SDCS)
+slot_sp_LAYOUT_LOAD = $(slot_LAYOUT_LOAD)
+dcss_sp_SDC         = $(dcss_150_SDC)
+dcss_sp_CHECK_SDCS  = $(dcss_150_CHECK_SDCS)
 
 SP_SLOT_RESULTS   := $(BUILD)/slot_sp/results
 SP_SLOT_DELIVERED := $(BUILD)/slot_sp/delivered
@@ -166,3 +167,16 @@ do-slot_sp-delivered:
 	    || { tail -20 $(SP_SLOT_DELIVERED)/logs/liberty_$$corner.log; exit 1; }; \
 	done
 	python3 scripts/views_check_liberty.py slot $(foreach corner,$(VIEWS_CORNERS),$(SP_SLOT_DELIVERED)/slot_$(corner).lib)
+
+# ==========================================================================
+# Floorplan checks
+# ==========================================================================
+# Release 2.0's check, window unchanged, on the placed layout without the
+# spares, which spares-check counts and spaces on their own.
+.PHONY: check-slot_sp check-dcss_sp
+check-slot_sp:
+	$(MAKE) --no-print-directory floorplan-r2-check LEVEL=slot SPARE_BUILD=slot_sp SPARE_CONFIG=flow/slot/config.mk
+
+check-dcss_sp:
+	$(MAKE) --no-print-directory floorplan-r2-check LEVEL=dcss SPARE_BUILD=dcss_sp SPARE_CONFIG=flow/dcss/config.mk \
+	  SPARE_SLOT_LEF=$(SP_SLOT_LEF)

@@ -6,7 +6,168 @@
 # registers and holds each sample until a cycle without a read; the
 # interpolating filter takes its newest word from the register that also
 # writes it. The single-port wrapper stops a simulation in which a read
-# and a write meet.
+# and a write meet. Registers that load only with a sample, a valid word
+# or a changed input are clocked through clock gates: the CIC combs and
+# output words, the interpolating filter's output, the phase accumulators
+# at rest, the coefficient word, the settings and the coefficient request.
+--- a/rtl/cic_decimator.sv
++++ b/rtl/cic_decimator.sv
+@@ -7,6 +7,7 @@
+ ) (
+   input  logic               clk,
+   input  logic               rst_n,
++  input  logic               test_enable,
+   input  logic               run,
+   input  logic         [4:0] rate,
+   input  logic signed [15:0] in_i,
+@@ -96,6 +97,21 @@
+     end
+   end
+ 
++  // The combs hold their registers between samples. Each comb's last word
++  // clears once, in the first idle cycle after a run or a reset.
++  logic idle_cleared;
++  logic idle_clear;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      idle_cleared <= 1'b0;
++    end else begin
++      idle_cleared <= !run;
++    end
++  end
++
++  assign idle_clear = !run && !idle_cleared;
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       comb_valid <= '0;
+@@ -153,16 +169,33 @@
+       assign enable = (stage == ORDER + 1) ? sample : comb_valid[stage-ORDER-1];
+       assign step   = scaled[stage-1][WIDTH-1:discard(stage)];
+ 
+-      always_ff @(posedge clk) begin
++      logic                   previous_clk;
++      logic                   difference_clk;
++
++      clock_gate u_previous_gate (
++        .clk         (clk),
++        .enable      (enable || idle_clear),
++        .test_enable (test_enable),
++        .gated_clk   (previous_clk)
++      );
++
++      clock_gate u_difference_gate (
++        .clk         (clk),
++        .enable      (enable),
++        .test_enable (test_enable),
++        .gated_clk   (difference_clk)
++      );
++
++      always_ff @(posedge previous_clk) begin
+         if (!run) begin
+           previous <= '0;
+-        end else if (enable) begin
++        end else begin
+           previous <= step;
+         end
+       end
+ 
+-      // read only in the cycle after enable, so it needs no hold
+-      always_ff @(posedge clk) begin
++      // read only in the cycle after enable
++      always_ff @(posedge difference_clk) begin
+         difference <= step - previous;
+       end
+ 
+@@ -185,7 +218,16 @@
+   assign clip_q = channel_clip[1];
+ 
+   // written to the delay line in the cycle of out_valid alone
+-  always_ff @(posedge clk) begin
++  logic output_clk;
++
++  clock_gate u_output_gate (
++    .clk         (clk),
++    .enable      (comb_valid[ORDER]),
++    .test_enable (test_enable),
++    .gated_clk   (output_clk)
++  );
++
++  always_ff @(posedge output_clk) begin
+     out_i <= channel_out[0];
+     out_q <= channel_out[1];
+   end
+--- a/rtl/cic_interpolator.sv
++++ b/rtl/cic_interpolator.sv
+@@ -7,6 +7,7 @@
+ ) (
+   input  logic               clk,
+   input  logic               rst_n,
++  input  logic               test_enable,
+   input  logic               run,
+   input  logic         [4:0] rate,
+   input  logic signed [15:0] in_i,
+@@ -57,6 +58,21 @@
+     output_shift <= OUTPUT_SHIFT[rate];
+   end
+ 
++  // The combs hold their registers between samples. Each comb's last word
++  // clears once, in the first idle cycle after a run or a reset.
++  logic idle_cleared;
++  logic idle_clear;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      idle_cleared <= 1'b0;
++    end else begin
++      idle_cleared <= !run;
++    end
++  end
++
++  assign idle_clear = !run && !idle_cleared;
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       comb_valid <= '0;
+@@ -95,16 +111,33 @@
+ 
+       assign enable = (stage == 1) ? in_valid : comb_valid[stage-1];
+ 
+-      always_ff @(posedge clk) begin
++      logic                        previous_clk;
++      logic                        difference_clk;
++
++      clock_gate u_previous_gate (
++        .clk         (clk),
++        .enable      (enable || idle_clear),
++        .test_enable (test_enable),
++        .gated_clk   (previous_clk)
++      );
++
++      clock_gate u_difference_gate (
++        .clk         (clk),
++        .enable      (enable),
++        .test_enable (test_enable),
++        .gated_clk   (difference_clk)
++      );
++
++      always_ff @(posedge previous_clk) begin
+         if (!run) begin
+           previous <= '0;
+-        end else if (enable) begin
++        end else begin
+           previous <= comb_value[stage-1][16+stage-2:0];
+         end
+       end
+ 
+-      // read only in the cycle after enable, so it needs no hold
+-      always_ff @(posedge clk) begin
++      // read only in the cycle after enable
++      always_ff @(posedge difference_clk) begin
+         difference <= (16+stage)'($signed(comb_value[stage-1][16+stage-2:0])) - (16+stage)'(previous);
+       end
+ 
 --- a/rtl/fir_decimator.sv
 +++ b/rtl/fir_decimator.sv
 @@ -2,9 +2,12 @@
@@ -383,6 +544,53 @@
      product_i <= 32'(sample_i) * 32'(tap_pipe[TAP_DELAY-1]);
      product_q <= 32'(sample_q) * 32'(tap_pipe[TAP_DELAY-1]);
      total_i   <= (first_pipe[3] ? 37'sd0 : total_i) + 37'(product_i);
+@@ -158,7 +193,16 @@
+   );
+ 
+   // the combs take it only in the cycle of out_valid
+-  always_ff @(posedge clk) begin
++  logic output_clk;
++
++  clock_gate u_output_gate (
++    .clk         (clk),
++    .enable      (last_pipe[4]),
++    .test_enable (test_enable),
++    .gated_clk   (output_clk)
++  );
++
++  always_ff @(posedge output_clk) begin
+     out_i <= rounded_i;
+     out_q <= rounded_q;
+   end
+--- a/rtl/nco.sv
++++ b/rtl/nco.sv
+@@ -4,6 +4,7 @@
+ 
+ module nco (
+   input  logic               clk,
++  input  logic               test_enable,
+   input  logic               advance,
+   input  logic        [31:0] step,
+   output logic signed [14:0] cosine,
+@@ -20,7 +21,17 @@
+   logic        cosine_negative;
+ 
+   // phase accumulator, zero until the first advance
+-  always_ff @(posedge clk) begin
++  // The clock stops once the phase rests at zero.
++  logic phase_clk;
++
++  clock_gate u_phase_gate (
++    .clk         (clk),
++    .enable      (advance || (phase != '0)),
++    .test_enable (test_enable),
++    .gated_clk   (phase_clk)
++  );
++
++  always_ff @(posedge phase_clk) begin
+     if (advance) begin
+       phase <= phase + step;
+     end else begin
 --- a/rtl/slot.sv
 +++ b/rtl/slot.sv
 @@ -47,6 +47,7 @@
@@ -393,7 +601,115 @@
  
    // scan chains are stitched in the layout
    assign scan_out = '0;
-@@ -247,30 +248,33 @@
+@@ -67,10 +68,35 @@
+   logic        [31:0] coef_write_data;
+ 
+   always_ff @(posedge core_clk) begin
+-    in_i_reg        <= in_i;
+-    in_q_reg        <= in_q;
+-    down_freq       <= cfg_down_freq;
+-    up_freq         <= cfg_up_freq;
++    in_i_reg <= in_i;
++    in_q_reg <= in_q;
++  end
++
++  // The settings and the coefficient request are clocked only when their
++  // port differs from the register, which holds them as before.
++  logic settings_clk;
++  logic request_clk;
++
++  clock_gate u_settings_gate (
++    .clk         (core_clk),
++    .enable      ({cfg_down_freq, cfg_up_freq} != {down_freq, up_freq}),
++    .test_enable (scan_en),
++    .gated_clk   (settings_clk)
++  );
++
++  clock_gate u_request_gate (
++    .clk         (core_clk),
++    .enable      ({coef_write, coef_addr, coef_wdata} != {coef_write_reg, coef_address, coef_write_data}),
++    .test_enable (scan_en),
++    .gated_clk   (request_clk)
++  );
++
++  always_ff @(posedge settings_clk) begin
++    down_freq <= cfg_down_freq;
++    up_freq   <= cfg_up_freq;
++  end
++
++  always_ff @(posedge request_clk) begin
+     coef_write_reg  <= coef_write;
+     coef_address    <= coef_addr;
+     coef_write_data <= coef_wdata;
+@@ -147,11 +173,12 @@
+   end
+ 
+   nco u_down_nco (
+-    .clk     (core_clk),
+-    .advance (starting),
+-    .step    (down_freq),
+-    .cosine  (down_cosine),
+-    .sine    (down_sine)
++    .clk         (core_clk),
++    .test_enable (scan_en),
++    .advance     (starting),
++    .step        (down_freq),
++    .cosine      (down_cosine),
++    .sine        (down_sine)
+   );
+ 
+   complex_mixer #(
+@@ -181,16 +208,17 @@
+   cic_decimator #(
+     .ORDER (CIC_ORDER)
+   ) u_cic_decimator (
+-    .clk       (core_clk),
+-    .rst_n     (rst_n),
+-    .run       (decimator_run),
+-    .rate      (rate),
+-    .in_i      (mixed_i),
+-    .in_q      (mixed_q),
+-    .out_i     (decimated_i),
+-    .out_q     (decimated_q),
+-    .out_valid (decimated_valid),
+-    .clip      (decimator_clip)
++    .clk         (core_clk),
++    .rst_n       (rst_n),
++    .test_enable (scan_en),
++    .run         (decimator_run),
++    .rate        (rate),
++    .in_i        (mixed_i),
++    .in_q        (mixed_q),
++    .out_i       (decimated_i),
++    .out_q       (decimated_q),
++    .out_valid   (decimated_valid),
++    .clip        (decimator_clip)
+   );
+ 
+   // ==========================================================================
+@@ -236,10 +264,17 @@
+   end
+ 
+   // the memory output register, shared by the filters and the read port
+-  always_ff @(posedge core_clk) begin
+-    if (coef_read_pending) begin
+-      coef_word <= coef_read_data;
+-    end
++  logic coef_word_clk;
++
++  clock_gate u_coef_word_gate (
++    .clk         (core_clk),
++    .enable      (coef_read_pending),
++    .test_enable (scan_en),
++    .gated_clk   (coef_word_clk)
++  );
++
++  always_ff @(posedge coef_word_clk) begin
++    coef_word <= coef_read_data;
+   end
+ 
+   assign coef_rdata = coef_word;
+@@ -247,30 +282,33 @@
    // ==========================================================================
    // Decimating filter
    // ==========================================================================
@@ -439,7 +755,7 @@
      .input_run           (decimator_run),
      .run                 (filter_run),
      .rate                (rate),
-@@ -279,11 +283,11 @@
+@@ -279,11 +317,11 @@
      .in_valid            (decimated_valid),
      .tap                 (coef_word[15:0]),
      .frame_cycle         (frame_cycle),
@@ -455,7 +771,7 @@
      .state_read_data     (decimator_state_read_data),
      .out_i               (filtered_i),
      .out_q               (filtered_q),
-@@ -294,25 +298,25 @@
+@@ -294,25 +332,25 @@
    // ==========================================================================
    // Interpolating filter
    // ==========================================================================
@@ -492,7 +808,7 @@
    );
  
    fir_interpolator #(
-@@ -320,17 +324,18 @@
+@@ -320,17 +358,18 @@
    ) u_fir_interpolator (
      .clk                 (core_clk),
      .rst_n               (rst_n),
@@ -515,6 +831,52 @@
      .state_read_data     (interpolator_state_read_data),
      .out_i               (shaped_i),
      .out_q               (shaped_q),
+@@ -348,16 +387,17 @@
+   cic_interpolator #(
+     .ORDER (CIC_ORDER)
+   ) u_cic_interpolator (
+-    .clk      (core_clk),
+-    .rst_n    (rst_n),
+-    .run      (interpolator_run),
+-    .rate     (rate),
+-    .in_i     (shaped_i),
+-    .in_q     (shaped_q),
+-    .in_valid (shaped_valid),
+-    .out_i    (upsampled_i),
+-    .out_q    (upsampled_q),
+-    .clip     (interpolator_clip)
++    .clk         (core_clk),
++    .rst_n       (rst_n),
++    .test_enable (scan_en),
++    .run         (interpolator_run),
++    .rate        (rate),
++    .in_i        (shaped_i),
++    .in_q        (shaped_q),
++    .in_valid    (shaped_valid),
++    .out_i       (upsampled_i),
++    .out_q       (upsampled_q),
++    .clip        (interpolator_clip)
+   );
+ 
+   // ==========================================================================
+@@ -368,11 +408,12 @@
+   logic               up_clip;
+ 
+   nco u_up_nco (
+-    .clk     (core_clk),
+-    .advance (up_run),
+-    .step    (up_freq),
+-    .cosine  (up_cosine),
+-    .sine    (up_sine)
++    .clk         (core_clk),
++    .test_enable (scan_en),
++    .advance     (up_run),
++    .step        (up_freq),
++    .cosine      (up_cosine),
++    .sine        (up_sine)
+   );
+ 
+   // the output register stays zero until the first samples of the run
 --- a/rtl/sram_1p_256x32.sv
 +++ b/rtl/sram_1p_256x32.sv
 @@ -12,6 +12,12 @@
