@@ -61,6 +61,14 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"   # u_dec_state, u_int_state, u_coef
 top   = "slot_coef_tb"
 files = ["build/sp/src/tb/slot_coef_tb.sv"]
 
+# The slot against the model at every R from 2 to 16, with stops, restarts,
+# changes of R and resets in traffic: the single-port schedule changes with
+# R, and the locked bench runs R = 2, 5 and 16 alone.
+[[extra_bench]]
+top      = "slot_rate_tb"
+files    = ["tests/sp/slot_rate_tb.sv"]
+plusargs = ["+part=1", "+part=2"]
+
 # ==========================================================================
 # Scan
 # ==========================================================================
