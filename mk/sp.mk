@@ -180,3 +180,15 @@ check-slot_sp:
 check-dcss_sp:
 	$(MAKE) --no-print-directory floorplan-r2-check LEVEL=dcss SPARE_BUILD=dcss_sp SPARE_CONFIG=flow/dcss/config.mk \
 	  SPARE_SLOT_LEF=$(SP_SLOT_LEF)
+
+# ==========================================================================
+# Schedule model
+# ==========================================================================
+# The single-port schedule of both filters for every R from 2 to 16 at CIC
+# orders 3 to 5, and the same model with one write moved into a read
+# cycle, which must fail.
+.PHONY: sp-schedule
+sp-schedule:
+	python3 scripts/sp_schedule.py check
+	python3 scripts/sp_schedule.py spoil > $(SP)/schedule_spoiled.txt; status=$$?; \
+	  grep -m1 '^FAULT' $(SP)/schedule_spoiled.txt; echo "write moved into a read cycle: exit $$status"; test $$status -eq 1

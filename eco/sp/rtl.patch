@@ -564,25 +564,27 @@
    end
 --- a/rtl/nco.sv
 +++ b/rtl/nco.sv
-@@ -4,6 +4,7 @@
+@@ -4,6 +4,8 @@
  
  module nco (
    input  logic               clk,
++  input  logic               rst_n,
 +  input  logic               test_enable,
    input  logic               advance,
    input  logic        [31:0] step,
    output logic signed [14:0] cosine,
-@@ -20,7 +21,17 @@
+@@ -20,7 +22,18 @@
    logic        cosine_negative;
  
    // phase accumulator, zero until the first advance
 -  always_ff @(posedge clk) begin
-+  // The clock stops once the phase rests at zero.
++  // The clock stops once the phase rests at zero, and runs in reset so
++  // that the phase starts known.
 +  logic phase_clk;
 +
 +  clock_gate u_phase_gate (
 +    .clk         (clk),
-+    .enable      (advance || (phase != '0)),
++    .enable      (advance || (phase != '0) || !rst_n),
 +    .test_enable (test_enable),
 +    .gated_clk   (phase_clk)
 +  );
@@ -601,7 +603,7 @@
  
    // scan chains are stitched in the layout
    assign scan_out = '0;
-@@ -67,10 +68,35 @@
+@@ -67,10 +68,36 @@
    logic        [31:0] coef_write_data;
  
    always_ff @(posedge core_clk) begin
@@ -614,20 +616,21 @@
 +  end
 +
 +  // The settings and the coefficient request are clocked only when their
-+  // port differs from the register, which holds them as before.
++  // port differs from the register, which holds them as before, and in
++  // reset, so that no register starts unknown behind its gate.
 +  logic settings_clk;
 +  logic request_clk;
 +
 +  clock_gate u_settings_gate (
 +    .clk         (core_clk),
-+    .enable      ({cfg_down_freq, cfg_up_freq} != {down_freq, up_freq}),
++    .enable      (({cfg_down_freq, cfg_up_freq} != {down_freq, up_freq}) || !rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (settings_clk)
 +  );
 +
 +  clock_gate u_request_gate (
 +    .clk         (core_clk),
-+    .enable      ({coef_write, coef_addr, coef_wdata} != {coef_write_reg, coef_address, coef_write_data}),
++    .enable      (({coef_write, coef_addr, coef_wdata} != {coef_write_reg, coef_address, coef_write_data}) || !rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (request_clk)
 +  );
@@ -641,7 +644,7 @@
      coef_write_reg  <= coef_write;
      coef_address    <= coef_addr;
      coef_write_data <= coef_wdata;
-@@ -147,11 +173,12 @@
+@@ -147,11 +174,13 @@
    end
  
    nco u_down_nco (
@@ -651,6 +654,7 @@
 -    .cosine  (down_cosine),
 -    .sine    (down_sine)
 +    .clk         (core_clk),
++    .rst_n       (rst_n),
 +    .test_enable (scan_en),
 +    .advance     (starting),
 +    .step        (down_freq),
@@ -659,7 +663,7 @@
    );
  
    complex_mixer #(
-@@ -181,16 +208,17 @@
+@@ -181,16 +210,17 @@
    cic_decimator #(
      .ORDER (CIC_ORDER)
    ) u_cic_decimator (
@@ -687,7 +691,7 @@
    );
  
    // ==========================================================================
-@@ -236,10 +264,17 @@
+@@ -236,10 +266,17 @@
    end
  
    // the memory output register, shared by the filters and the read port
@@ -709,7 +713,7 @@
    end
  
    assign coef_rdata = coef_word;
-@@ -247,30 +282,33 @@
+@@ -247,30 +284,33 @@
    // ==========================================================================
    // Decimating filter
    // ==========================================================================
@@ -755,7 +759,7 @@
      .input_run           (decimator_run),
      .run                 (filter_run),
      .rate                (rate),
-@@ -279,11 +317,11 @@
+@@ -279,11 +319,11 @@
      .in_valid            (decimated_valid),
      .tap                 (coef_word[15:0]),
      .frame_cycle         (frame_cycle),
@@ -771,7 +775,7 @@
      .state_read_data     (decimator_state_read_data),
      .out_i               (filtered_i),
      .out_q               (filtered_q),
-@@ -294,25 +332,25 @@
+@@ -294,25 +334,25 @@
    // ==========================================================================
    // Interpolating filter
    // ==========================================================================
@@ -808,7 +812,7 @@
    );
  
    fir_interpolator #(
-@@ -320,17 +358,18 @@
+@@ -320,17 +360,18 @@
    ) u_fir_interpolator (
      .clk                 (core_clk),
      .rst_n               (rst_n),
@@ -831,7 +835,7 @@
      .state_read_data     (interpolator_state_read_data),
      .out_i               (shaped_i),
      .out_q               (shaped_q),
-@@ -348,16 +387,17 @@
+@@ -348,16 +389,17 @@
    cic_interpolator #(
      .ORDER (CIC_ORDER)
    ) u_cic_interpolator (
@@ -859,7 +863,7 @@
    );
  
    // ==========================================================================
-@@ -368,11 +408,12 @@
+@@ -368,11 +410,13 @@
    logic               up_clip;
  
    nco u_up_nco (
@@ -869,6 +873,7 @@
 -    .cosine  (up_cosine),
 -    .sine    (up_sine)
 +    .clk         (core_clk),
++    .rst_n       (rst_n),
 +    .test_enable (scan_en),
 +    .advance     (up_run),
 +    .step        (up_freq),
