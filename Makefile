@@ -36,6 +36,8 @@ include tools/g150_latency.mk
 include mk/g150_pins.mk
 include mk/sp.mk
 include tools/sp_bench.mk
+include mk/sp_checks.mk
+include tools/sp_latency.mk
 
 .PHONY: ci signoff own-checks all slot dcss synth-slot place-slot cts-slot grt-slot route-slot eco-slot final-slot \
         synth-dcss place-dcss cts-dcss grt-dcss route-dcss eco-dcss clean
