@@ -9,7 +9,7 @@ check     every R from 2 to 16 and every CIC order from 3 to 5: no cycle
           equations, and no held word is lost; exits 1 on a fault
 table R   the cycle table of one frame at rate R, as reStructuredText
 spoil     the same check with one write moved into a read cycle, which
-          must fail
+          must fail (exit 1)
 """
 
 import sys
@@ -187,7 +187,7 @@ if __name__ == "__main__":
     if len(sys.argv) >= 2 and sys.argv[1] == "check":
         sys.exit(check())
     if len(sys.argv) >= 2 and sys.argv[1] == "spoil":
-        sys.exit(0 if check(spoil=True) else 1)
+        sys.exit(check(spoil=True))
     if len(sys.argv) >= 3 and sys.argv[1] == "table":
         sys.exit(table(int(sys.argv[2])))
     print(__doc__)
