@@ -200,20 +200,34 @@ dcss: eco-dcss
 
 .PHONY: signoff own-checks layout-checks
 
-# Whole sign-off of the newest release, 3.0: the 150 MHz grade's slot, then
+# Whole sign-off of the newest release, 4.0: the derivative's slot, then
 # the slot's timing views on that run's extraction, which the top's run
-# reads, then the grade's top, the project's own checks of both levels
-# with the in-context timing, the hand-off views, the pin check against
-# release 2.1's abstracts, and the pictures. signoff-r21 signs off release
-# 2.1 (release 2.0's slot and release 2.1's top) with the hashes of
-# release 2.0's rebuilt layouts, signoff-r20 release 2.0 and signoff-r11
-# release 1.1 (and release 1.0, which it is built on). SIGNOFF_ARGS=--record
-# renews runs/signoff.csv after a change that moves the figures.
+# reads, then the derivative's top, the project's own checks of both
+# levels with the in-context timing, the hand-off views, the pin check
+# against release 3.0's abstracts (which builds release 3.0's layouts),
+# the pictures and the power table. signoff-r30 signs off release 3.0 as
+# make signoff did before release 4.0, with release 3.0's layout checks
+# that CI ran until then; signoff-r21 signs off release 2.1 (release 2.0's
+# slot and release 2.1's top) with the hashes of release 2.0's rebuilt
+# layouts, signoff-r20 release 2.0 and signoff-r11 release 1.1 (and release
+# 1.0, which it is built on). SIGNOFF_ARGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff-r21 signoff-r20 signoff-r11 own-checks-r11
+.PHONY: signoff-r30 signoff-r21 signoff-r20 signoff-r11 own-checks-r11
 
-signoff: g150
+signoff: sp
+	signoff run signoff/slot_sp.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory slot_sp-delivered
+	signoff run signoff/dcss_sp.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory sp-own-checks
+	$(MAKE) --no-print-directory sp-views
+	$(MAKE) --no-print-directory g150
+	$(MAKE) --no-print-directory sp-pins
+	$(MAKE) --no-print-directory sp-pictures
+	$(MAKE) --no-print-directory sp-power
+
+signoff-r30: g150
 	signoff run signoff/slot_150.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory slot_150-delivered
 	signoff run signoff/dcss_150.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -222,6 +236,7 @@ signoff: g150
 	$(MAKE) --no-print-directory g150-r21-lefs
 	$(MAKE) --no-print-directory g150-pins
 	$(MAKE) --no-print-directory g150-pictures
+	$(MAKE) --no-print-directory ci-g150-layout
 
 signoff-r21: r2 r21
 	signoff run signoff/slot_r2.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -267,28 +282,30 @@ layout-checks: slot dcss
 # ==========================================================================
 # Continuous integration
 # ==========================================================================
-# The README's test command. Release 3.0: the grade's function at both
-# levels (lock, design, bench with the automatic realign runs, mutants and
-# coverage), the grade's slot to GDS for its abstract with its placement
-# checks and the top through placement, the floorplan, spare and scan
-# checks, equivalence of the slot's final and the top's placed netlist,
-# the early sign-off of both levels and the latency check. Release 2.1's
-# function checks run beside it. Release 2.0's placement checks run in
-# make signoff-r21, and release 1.1's function checks in the whole
-# sign-off runs of make signoff-r11.
+# The README's test command. Release 4.0: the derivative's function at
+# both levels (lock, design, bench with the slot bench at every R, mutants
+# and coverage), the single-port schedule model and assertion, the
+# derivative's slot to GDS for its abstract with its placement checks and
+# the top through placement, the floorplan, spare and scan checks,
+# equivalence of the slot's final and the top's placed netlist, the early
+# sign-off of both levels and the latency check at both periods. Release
+# 2.1's function checks run beside it, since release 3.0 runs its RTL.
+# Release 3.0's layout checks run in make signoff-r30, release 2.0's
+# placement checks in make signoff-r21, and release 1.1's function checks
+# in the whole sign-off runs of make signoff-r11.
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci-g150 ci-r21-function ci-place-g150 ci-place-r2 ci-r2-placement
+.PHONY: ci-sp ci-place-sp ci-g150-layout ci-r21-function ci-place-g150 ci-place-r2 ci-r2-placement
 
 # Release 2.1's checks run in the background of the same recipe, not by
 # make -j, whose job slots would reach the flow's own stages.
 ci:
 	signoff lock
-	$(MAKE) --no-print-directory r2-src r21-src
+	$(MAKE) --no-print-directory r2-src r21-src sp-src
 	mkdir -p $(CI_OUT)
 	{ $(MAKE) --no-print-directory ci-r21-function > $(CI_OUT)/r21_function.log 2>&1; \
 	  echo $$? > $(CI_OUT)/r21_function.status; } & \
-	$(MAKE) --no-print-directory ci-g150; status=$$?; wait; \
+	$(MAKE) --no-print-directory ci-sp; status=$$?; wait; \
 	cat $(CI_OUT)/r21_function.log; \
 	test $$status -eq 0 && test "$$(cat $(CI_OUT)/r21_function.status)" = 0
 
@@ -298,7 +315,39 @@ ci-r21-function:
 
 # The top's early run reads the slot's stage views, since CI makes no
 # sign-off run of the slot whose extraction the delivered views need.
-ci-g150:
+ci-sp:
+	signoff run signoff/slot_sp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot_sp
+	signoff run signoff/dcss_sp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss_sp
+	$(MAKE) --no-print-directory sp-schedule sp-slot-bench SP_BENCH_RTL=$(SP_SRC)/rtl
+	$(MAKE) --no-print-directory sp-assert sp-assert-fail
+	$(MAKE) --no-print-directory ci-place-sp
+	$(MAKE) --no-print-directory slot_sp place-dcss_sp
+	$(MAKE) --no-print-directory sp-floorplan
+	$(MAKE) --no-print-directory spares-check LEVEL=slot SPARE_BUILD=slot_sp DEF=$(BUILD)/slot_sp/results/3_place.def
+	$(MAKE) --no-print-directory spares-check LEVEL=dcss SPARE_BUILD=dcss_sp SPARE_SLOT_LEF=$(SP_SLOT_LEF) \
+	  DEF=$(BUILD)/dcss_sp/results/3_place.def
+	$(MAKE) --no-print-directory equiv-slot_sp SP_EQUIV_STAGE=6_final.odb
+	$(MAKE) --no-print-directory equiv-dcss_sp SP_EQUIV_STAGE=3_place.odb
+	signoff run signoff/slot_sp.toml --early $(BUILD)/slot_sp/results/3_place.def -j $(THREADS) --out $(CI_OUT)/slot_sp.early
+	signoff run signoff/dcss_sp.toml --early $(BUILD)/dcss_sp/results/3_place.def -D slot_views=$(SP_SLOT_RESULTS) \
+	  -j $(THREADS) --out $(CI_OUT)/dcss_sp.early
+	$(MAKE) --no-print-directory check-scan-slot_sp check-scan-dcss_sp
+	$(MAKE) --no-print-directory sp-scan-sim
+	$(MAKE) --no-print-directory sp-xprop SP_XPROP_NETS="$(BUILD)/slot_sp/synth/slot_sp.v $(BUILD)/dcss_sp/synth/dcss_sp.v"
+	$(MAKE) --no-print-directory sp-latency
+
+# The derivative's slot through global placement, then its constraints,
+# macros and supply pins in each mode
+ci-place-sp: synth-slot_sp $(BUILD)/slot_sp/layout.sdc
+	$(call stage,$(slot_sp_FLOORPLAN_STAMP),$(slot_sp_FLOORPLAN_INPUTS),do-floorplan-slot_sp)
+	$(call layout,slot_sp,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(MAKE) --no-print-directory check-placed-slot_sp CHECK_STAGE=3_3_place_gp
+
+# Release 3.0's layout checks, which CI ran until release 4.0, for make
+# signoff-r30: the grade's function at both levels, its slot through global
+# placement, the floorplan, spare, scan and equivalence checks on the
+# placed layouts, the early sign-off of both levels and the latency check.
+ci-g150-layout:
 	signoff run signoff/slot_150.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot_150
 	signoff run signoff/dcss_150.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss_150
 	$(MAKE) --no-print-directory ci-place-g150
