@@ -200,7 +200,7 @@
    input  logic        [31:0] state_read_data,
    output logic signed [15:0] out_i,
    output logic signed [15:0] out_q,
-@@ -26,25 +29,84 @@
+@@ -26,25 +29,88 @@
  );
  
    // ========================================================================
@@ -245,7 +245,7 @@
 +  logic        store_entry;
 +  logic  [1:0] pending;
 +  logic        store;
-+  logic [31:0] held [2];
++  wire  [1:0][31:0] held;
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -285,25 +285,29 @@
 +      .gated_clk   (held_clk)
 +    );
 +
++    logic [31:0] word;
++
 +    always_ff @(posedge held_clk) begin
-+      held[entry] <= {in_q, in_i};
++      word <= {in_q, in_i};
 +    end
++
++    assign held[entry] = word;
 +  end
  
    // ========================================================================
    // Frame schedule
-@@ -56,6 +118,10 @@
+@@ -56,6 +122,10 @@
    logic [5:0] written;
    logic       frame_end;
    logic       read_valid;
-+  logic [4:0] replay_cycle [2];
++  logic [1:0][4:0] replay_cycle;
 +  logic [1:0] replay;
 +  logic [1:0] capture;
 +  logic       memory_read;
  
    assign frame_end = run && (cycle == 5'(2 * rate - 6'd1));
  
-@@ -77,17 +143,36 @@
+@@ -77,17 +147,35 @@
      end
    end
  
@@ -339,12 +343,11 @@
    logic          [3:1] first_pipe;
    logic          [4:1] last_pipe;
 +  logic         [31:0] selected;
-+  logic         [31:0] taken [2];
-+  logic         [31:0] kept [2];
++  wire     [1:0][31:0] kept;
    logic signed  [15:0] sample_i;
    logic signed  [15:0] sample_q;
    logic signed  [31:0] product_i;
-@@ -101,18 +186,61 @@
+@@ -101,18 +189,66 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        read_valid_pipe <= 1'b0;
@@ -391,13 +394,18 @@
 +      .gated_clk   (kept_clk)
 +    );
 +
++    logic [31:0] taken_word;
++    logic [31:0] kept_word;
++
 +    always_ff @(posedge taken_clk) begin
-+      taken[stream] <= selected;
++      taken_word <= selected;
 +    end
 +
 +    always_ff @(posedge kept_clk) begin
-+      kept[stream] <= taken[stream];
++      kept_word <= taken_word;
 +    end
++
++    assign kept[stream] = kept_word;
 +  end
 +
    always_ff @(posedge clk) begin
