@@ -283,3 +283,41 @@ H5     The slot has about 3,000 um2 of room at its   minor     Accepted: the gra
        lies 0.3 points under the floorplan check's             the bound                                       22
        57% bound
 =====  ============================================  ========  ==============================================  ================================================
+
+8 Before release 4.0
+====================
+
+Release 4.0, the single-port derivative, puts both filter state memories
+of each slot on single-port macros and shrinks both outlines. Its plan was
+read for faults, and the findings are listed below with the run or test
+that covers each.
+
+=====  ============================================  ========  ==============================================  ================================================
+Id     Failing case                                  Severity  Fix                                             Covered by
+=====  ============================================  ========  ==============================================  ================================================
+I1     At CIC order 3 each sample reaches the        serious   The wait stays in the memory. Two words a       ``make sp-schedule`` (every R from 2 to 16,
+       decimating filter 12 cycles before the                  frame come from replay registers loaded in the  orders 3 to 5); the slot bench at every R
+       frame that first reads it. Two registers                previous frame, which frees two cycles a frame  (``slot_rate_tb``, R = 2, 3 and 13 with long
+       that load once a sample hold c[6] and c[7]              for the writes, and each sample waits in a      runs); the locked bench at 6.667 and 7.5 ns;
+       when frame 1 needs c[1] and c[0], and two               held register until a free cycle (plan 13.2     the single-port assertion, seen to fire in
+       registers cover the wait only from R = 14               and 13.3)                                       ``make sp-assert-fail``
+I2     A register that ends a path that ended at     moderate  The newest-word register of the                 the path report of run 25 (+1.55 ns into the
+       an SRAM data pin loses the macro's negative             interpolating filter takes the rounded d where  newest-word register, +4.07 ns and more into
+       setup: the rounding of d had +1.07 ns into              the write data pin took it; it is placed by     every SRAM data pin) and sign-off's slack
+       ``u_int_state``'s write data (setup -0.80               the placer's timing, and the path report shows
+       ns), about -0.06 ns into a scan flop                    it with margin, so the rounding stays where it
+                                                               is (plan 13.5)
+I3     The power goals count the top's own share     serious   Measured, not assumed: the first derivative     sign-off's power figure of each level (run 26);
+       and each slot at its own sign-off figure,               slot read 26.2 mW against 23.4 mW. Slot 0 runs  the power table beside release 3.0's
+       and the power tool weighs each macro's                  30% of the workload and its flops' clock pins
+       state-dependent power by its enables' duty              took 14.1 of release 3.0's 25.6 mW, so the
+       cycles as if they were independent. The                 derivative clocks its occasional registers
+       single-port change saves 0.35 mW in the                 through clock gates (plan 13.6)
+       tool's figures, not the 3.6 mW expected
+I4     At the starting utilization of 52% the        moderate  The outline is the smallest at about 1.3:1      the floorplan check at placement (55.7% without
+       placed slot would read about 57.8%, beyond              that places at 56%, and the plan gives both     spares, run 25)
+       the floorplan check's 57% bound                         figures (plan 13.4)
+I5     With CIC order 6 a sample arrives in the      minor     The derivative supports orders 3 to 5; the      ``make sp-schedule``, which reports order 6 as
+       cycle before the frame that first reads it,             specification's order is 3                      not supported
+       and no write can precede that read
+=====  ============================================  ========  ==============================================  ================================================

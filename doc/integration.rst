@@ -599,3 +599,47 @@ specification's 7 T + B_p < 8 T still meets with 0.667 ns to spare. The
 frame timer's 1024 core cycles last 6.83 us at 150 MHz, so software that
 times a realign in microseconds must scale it by 133.33 / 150.
 
+
+13 The single-port derivative
+=============================
+
+Release 4.0 is the single-port derivative of the 150 MHz grade: each slot
+holds three single-port SRAM macros where release 3.0 held two two-port
+macros and one single-port macro, and both levels are smaller. The
+function, registers, clocks, budgets and port names are release 3.0's, so
+software and the timing of every interface stay as sections 2 to 5 give
+them. What changes for the chip is the outline, the pin places and the
+power, as the table below gives (pin check, ``make sp-pins``).
+
+=================  ======================  ======================  ==================================
+Item               Release 3.0             Release 4.0             Note
+=================  ======================  ======================  ==================================
+top outline        3651.36 x 1825.74 um    3515.04 x 1757.70 um    6.18 mm2 against 6.67 mm2
+slot outline       1189.44 x 876.96 um     1095.36 x 842.94 um     inside the top, no chip change
+PLL keep-out       365.15 um square        351.54 um square        a fifth of the west edge, centred
+west lane pins     453.18 to 1364.58 um    425.88 to 1323.84 um    112 pins, same order and layers,
+                                                                   20 um clear of the keep-out
+south pins         385.44 to 3603.36 um    372.00 to 3465.60 um    52 pins, same order and layers
+east DAC pins      875.70 to 1010.94 um    841.68 to 976.92 um     29 pins, same order and layers
+north AHB pins     3231.84 to 3630.24 um   3074.40 to 3493.92 um   92 pins, same order and layers
+top supply straps  90 VDD and 90 VSS       87 VDD and 87 VSS       TopMetal2, same pitch
+workload power     121.6 mW                see run 26              with four slots
+=================  ======================  ======================  ==================================
+
+Every pin keeps its edge, its layer and its place in the order along the
+edge, so a chip route built for release 3.0 keeps its topology and only
+its lengths change. The PLL must fit the smaller keep-out: the PLL's
+black-box view of the derivative is drawn 348.00 x 343.98 um, and a PLL of
+release 3.0's view (361.44 x 359.10 um) does not fit it. The views of each
+release are kept apart as below; the GDS, LEF, netlists, Liberty, SPEF and
+SDC of the derivative must not be mixed with the grade's.
+
+=================  ==========================  ===================================
+Release            Views                       Built by
+=================  ==========================  ===================================
+2.1, 133 MHz       ``build/views_r21``         ``make signoff-r21``
+3.0, 150 MHz       ``build/views_g150``        ``make signoff-r30``
+4.0, single-port   ``build/views_sp``, the     ``make signoff``
+derivative         manifest's first line
+                   names the derivative
+=================  ==========================  ===================================

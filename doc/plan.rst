@@ -894,3 +894,360 @@ u_coef read to ``coef_word``                                 +0.146 ns  as above
 No class of the top misses alone (worst +0.410 ns, a slot's scan output),
 and in context the top reads +0.317 ns and the slots the SRAM class.
 The grade therefore changes no RTL, and no cycle is added on any path.
+
+13 The single-port derivative (release 4.0)
+===========================================
+
+13.1 Memories
+-------------
+
+The derivative is release 3.0 with both filter state memories on
+single-port macros, the same as ``u_coef``. The function is release 2.1's
+bit for bit, every target of sections 1 to 12 holds, and the module,
+instance, clock, mode and port names are release 3.0's. The memories of
+each slot are listed below.
+
+=================  =================================  ================  ==========================
+Instance           Macro                              Size              Use
+=================  =================================  ================  ==========================
+``u_dec_state``    RM_IHPSG13_1P_256x32_c2_bm_bist    416.64 x 118.78   decimating filter's c[i]
+``u_int_state``    RM_IHPSG13_1P_256x32_c2_bm_bist    416.64 x 118.78   interpolating filter's d[f]
+``u_coef``         RM_IHPSG13_1P_256x32_c2_bm_bist    416.64 x 118.78   taps, unchanged
+=================  =================================  ================  ==========================
+
+Each swap of a two-port macro (702.83 x 136.97 um) frees 46,779 um2, so a
+slot has 93,557 um2 less SRAM. A port now serves one read or one write a
+cycle, and the single-port wrapper stops a simulation in which both are
+asked in one cycle.
+
+13.2 Schedule on one port
+-------------------------
+
+The frames of section 4.5 keep their cycles, their taps and their words,
+and both filters still multiply the words in the order of the filter
+equations. Per frame of 2R cycles the decimating filter reads 2R words and
+stores 2 samples, and the interpolating filter reads 2R words and stores 1.
+Each filter therefore takes words from registers in two cycles of every
+frame, which leaves the port free for its writes. Every write is issued
+from a register.
+
+The decimating filter's word in cycle k of frame g, c[2g - 1 - k], is the
+word of cycle k - 2 in frame g - 1. In two replay cycles s0 and s1 of each
+frame (both 2 or later) the word comes from a replay register, which took
+it as it passed in cycle s - 2 of the previous frame. A word is held 2R + 2
+cycles and a register reloads every 2R cycles, so each replay cycle has two
+registers: the word is taken into the first in the cycle after its read
+and moves to the second once this frame's replay has used the word before
+it. Each CIC output is loaded into one of two held registers (h0 and h1 in
+turn) and written in the first cycle in which the port does not read. The
+replay cycles are the cycles after the two samples of a frame arrive,
+
+    s0 = (R - 12) mod 2R,  s1 = (-12) mod 2R,
+
+raised to 2 where they fall on cycle 0 or 1, and s1 = 3 where both come to
+2 (R = 2). From R = 3 each sample is written before the next one arrives,
+so one held register would do; at R = 2, where the frame has no free cycle
+but the replay cycles, a sample waits in the second held register while
+the next one arrives. The replay cycles are given
+below for CIC order 3.
+
+===  ========  ========  ===  ========  ========  ===  ========  ========
+R    s0        s1        R    s0        s1        R    s0        s1
+===  ========  ========  ===  ========  ========  ===  ========  ========
+2    2         3         7    9         2         12   2         12
+3    3         2         8    12        4         13   2         14
+4    2         4         9    15        6         14   2         16
+5    3         8         10   18        8         15   3         18
+6    6         2         11   21        10        16   4         20
+===  ========  ========  ===  ========  ========  ===  ========  ========
+
+The interpolating filter's output d arrives in the last cycle of each of
+its frames and is loaded into the newest-word register. The next frame
+takes its newest word, d[g - 2], from that register in both of its reads
+(cycles 0 and R) and writes it to address g - 1 in cycle 0, so the port is
+idle in cycle R and reads 2R - 2 words a frame. The decimating filter also
+reads 2R - 2 words a frame, so at R = 2 each state memory makes two reads
+a frame where release 3.0 made four.
+
+The tables below give one frame (g = 20) of both filters at R = 2, 3 and
+16 with CIC order 3: what the port does, where the product's word comes
+from (the port or a register) and which CIC output arrives into which held
+register. They are produced by ``scripts/sp_schedule.py table R``, whose
+``check`` mode models both filters for every R from 2 to 16 at CIC orders 3
+to 5 and fails on a read and a write in one cycle, a read before the
+word's write, a replay of the wrong word or a third held sample.
+
+R = 2:
+
+=====  ===================  ==================  ===========  =======================  =====================
+Cycle  Decimating port      Decimating product  CIC output   Interpolating port       Interpolating product
+=====  ===================  ==================  ===========  =======================  =====================
+0      read c[39]           c[39], port                      write d[18] from newest  d[18], newest
+1      read c[38]           c[38], port         c[46] to h0  read d[17]               d[17], port
+2      write c[45] from h1  c[37], r0                        idle                     d[18], newest
+3      write c[46] from h0  c[36], r1           c[47] to h1  read d[17]               d[17], port
+=====  ===================  ==================  ===========  =======================  =====================
+
+R = 3:
+
+=====  ===================  ==================  ===========  =======================  =====================
+Cycle  Decimating port      Decimating product  CIC output   Interpolating port       Interpolating product
+=====  ===================  ==================  ===========  =======================  =====================
+0      read c[39]           c[39], port                      write d[18] from newest  d[18], newest
+1      read c[38]           c[38], port                      read d[17]               d[17], port
+2      write c[43] from h1  c[37], r1           c[44] to h0  read d[16]               d[16], port
+3      write c[44] from h0  c[36], r0                        idle                     d[18], newest
+4      read c[35]           c[35], port                      read d[17]               d[17], port
+5      read c[34]           c[34], port         c[45] to h1  read d[16]               d[16], port
+=====  ===================  ==================  ===========  =======================  =====================
+
+R = 16:
+
+=====  ===================  ==================  ===========  =======================  =====================
+Cycle  Decimating port      Decimating product  CIC output   Interpolating port       Interpolating product
+=====  ===================  ==================  ===========  =======================  =====================
+0      read c[39]           c[39], port                      write d[18] from newest  d[18], newest
+1      read c[38]           c[38], port                      read d[17]               d[17], port
+2      read c[37]           c[37], port                      read d[16]               d[16], port
+3      read c[36]           c[36], port         c[40] to h0  read d[15]               d[15], port
+4      write c[40] from h0  c[35], r0                        read d[14]               d[14], port
+5      read c[34]           c[34], port                      read d[13]               d[13], port
+6      read c[33]           c[33], port                      read d[12]               d[12], port
+7      read c[32]           c[32], port                      read d[11]               d[11], port
+8      read c[31]           c[31], port                      read d[10]               d[10], port
+9      read c[30]           c[30], port                      read d[9]                d[9], port
+10     read c[29]           c[29], port                      read d[8]                d[8], port
+11     read c[28]           c[28], port                      read d[7]                d[7], port
+12     read c[27]           c[27], port                      read d[6]                d[6], port
+13     read c[26]           c[26], port                      read d[5]                d[5], port
+14     read c[25]           c[25], port                      read d[4]                d[4], port
+15     read c[24]           c[24], port                      read d[3]                d[3], port
+16     read c[23]           c[23], port                      idle                     d[18], newest
+17     read c[22]           c[22], port                      read d[17]               d[17], port
+18     read c[21]           c[21], port                      read d[16]               d[16], port
+19     read c[20]           c[20], port         c[41] to h1  read d[15]               d[15], port
+20     write c[41] from h1  c[19], r1                        read d[14]               d[14], port
+21     read c[18]           c[18], port                      read d[13]               d[13], port
+22     read c[17]           c[17], port                      read d[12]               d[12], port
+23     read c[16]           c[16], port                      read d[11]               d[11], port
+24     read c[15]           c[15], port                      read d[10]               d[10], port
+25     read c[14]           c[14], port                      read d[9]                d[9], port
+26     read c[13]           c[13], port                      read d[8]                d[8], port
+27     read c[12]           c[12], port                      read d[7]                d[7], port
+28     read c[11]           c[11], port                      read d[6]                d[6], port
+29     read c[10]           c[10], port                      read d[5]                d[5], port
+30     read c[9]            c[9], port                       read d[4]                d[4], port
+31     read c[8]            c[8], port                       read d[3]                d[3], port
+=====  ===================  ==================  ===========  =======================  =====================
+
+Words that have not been written since the start still count as zero.
+The valid count of section 4.5 decides, for each cycle, whether the word
+is used, and it decides the same for a replayed word and for the newest
+word, so the registers' contents before the first write of a run never
+reach a product. A held sample is written before the frame that first
+reads it, at every R. When a run stops, the held count, the entry
+pointers and the interpolating filter's pending write clear with the
+filter's run flag, so no late write of one run reaches the next, which
+starts with a valid count of zero. The rate register selects the replay
+cycles, and R changes only while the slot is disabled (interface, sections
+4 and 8.4), so a new R takes effect with the next run. An asynchronous
+reset in mid-traffic clears the same counts and flags; the data registers
+have no reset, like the release's sample and total registers, and are
+rewritten before use. D_slot stays 40 cycles for every R, since no frame
+moves.
+
+The schedule needs a sample to arrive 2 cycles or more before the first
+frame that reads it. The lead is FILTER_START - 4 - 2N = 24 - 4N cycles,
+12 at order 3, 8 at 4 and 4 at 5. At order 6 the sample arrives in the
+cycle before its first read and cannot be written in time, so the
+derivative supports CIC orders 3 to 5; the specification's order is 3.
+
+13.3 The wait between a CIC output and its first use
+----------------------------------------------------
+
+At CIC order 3 each sample reaches the decimating filter 12 cycles before
+the frame that first needs it, at every R, and the two-port macro held it
+meanwhile. At R = 2 a frame has four cycles, so up to six more samples
+arrive before the frame reads c[2g - 1], and two registers that load once
+a sample hold c[6] and c[7] when frame 1 needs c[1] and c[0]. Two
+registers cover the wait only from R = 14. Three ways to cover it were
+compared below by their registers (flops) a slot, at R = 2, which sizes
+them.
+
+======================================  ==========  =============================================
+Way                                     Flops       Remarks
+======================================  ==========  =============================================
+queue of ceil(12 / R) + 2 samples       288         8 words at R = 2 and the newest-word register,
+ahead of the decimating filter                      with an 8-way read select for the two reads
+decimating frame 12 cycles earlier,     320         two newest samples and the interpolating side's
+the wait on d                                       two words; the shared tap word must then wait
+                                                    16 cycles for the interpolating filter, 12 more
+                                                    tap registers of 16 bits that load every cycle
+replay of two words a frame, the wait   224         two held, four replay and one newest word; no
+in the memory (chosen)                              frame moves and the tap delay stays 4
+======================================  ==========  =============================================
+
+The replay keeps the wait in the memory, where it costs no registers, and
+changes neither the frames nor the coefficient schedule, so it is the
+cheapest. The seven new words load at most once a sample, each behind a
+clock gate (``sg13g2_slgcp_1``) whose test enable is ``scan_en``. The
+synthesized slot grew from 293,921 to 308,674 um2 with buffers (release 3.0
+against the derivative), 234 registers more.
+
+13.4 Floorplan
+--------------
+
+The slot keeps release 3.0's arrangement: ``u_dec_state`` and ``u_coef``
+along the far (south) edge in MX, west and east, with a channel between
+them, and ``u_int_state`` along the spine edge east of the ports in R0,
+each with its 40 um halo and its pin edge facing the logic. The south
+macros are now 416.64 um wide each, so the channel between them (252 um)
+is wider than two halos and holds logic. The ports keep release 3.0's
+places along the north edge, which moves with the outline.
+
+The outline is derived as section 8.1 does, from the derivative's
+synthesis. At the starting utilization of 52% the placed slot would leave
+the floorplan check's window of 52% +- 5%: release 3.0 placed 16.4% more
+cell area than it synthesized (342,000 against 293,900 um2 without
+spares, run 23). The outline is therefore the smallest at about 1.3:1
+that places at 56%, one point inside the window. Both figures are given
+below.
+
+==============================  ========================  ========================
+Item                            Starting 52%              Chosen
+==============================  ========================  ========================
+standard cells, synthesized     308,700 um2 (23,413       308,700 um2
+                                cells)
+SRAMs                           3 x 416.64 x 118.78 =     148,468 um2
+                                148,468 um2
+core                            879,200 um2               907,020 um2 (1085.76 x
+                                                          835.38 um, 2262 sites by
+                                                          221 rows)
+starting utilization            52.0%                     50.4%
+placed, predicted               57.8%                     56.0%
+die, with one row and ten       about 896,000 um2         1095.36 x 842.94 um =
+sites of margin                                           923,329 um2 (1.30:1)
+==============================  ========================  ========================
+
+The placed slot reads 55.7% without its spares and 56.7% with them
+(run 25), against 56.9% in release 3.0; the die is 89% of release 3.0's
+1,043,091 um2 and within the 930,000 um2 of the goal.
+
+The top keeps release 3.0's arrangement round the spine with the new slot
+outline, as section 8.2 derives it.
+
+==============================  ================================================
+Item                            Value
+==============================  ================================================
+two rows and the spine          2 x 842.94 + 49.14 = 1735.02 um (459 rows)
+die height                      1757.70 um with a margin of 3 rows each side
+die width at 2:1                3515.40 um, down to the site: 3515.04 um
+die area                        6,178,400 um2 (release 3.0: 6,666,434 um2)
+keep-out                        1757.70 / 5 = 351.54 um square, centred on the
+                                west edge
+two columns and their channel   2 x 1095.36 + 49.92 = 2240.64 um
+west and east regions           1254.24 um, shared in the ratio of release
+                                3.0's free areas, since the top's logic is
+                                release 3.0's: 803.52 and 450.72 um
+==============================  ================================================
+
+The top's floorplan check passes with its window unchanged (aspect 2.00,
+partitions and cells 65.3% of the core). The Metal5 keep-out of section
+8.3 covers each slot's ``u_int_state`` at the single-port macro's size and
+place, 2 um round it. The top's pins keep release 3.0's side, layer and
+order: those on the south and north edges keep their place against the
+slot column they serve, and the lane pins on the west edge move with the
+keep-out, 20 um clear of it and of the corners (integration notes,
+section 13).
+
+13.5 Timing on one port
+-----------------------
+
+The read side keeps section 12.2's budget: each SRAM's clock pin is driven
+after the tree from a tree net that lets it lead its capture registers by
+0.35 ns within 0.15 ns (``A_CLK`` of all three macros). On a single port
+the same pin clocks the write data, the address and the enables, so those
+paths lose the lead too. In the derivative each of them starts at a
+register: the write data at a held register or the newest-word register,
+the address at the frame counters or the write count, and the enables at
+the valid count and the replay flags, each through at most a select. The
+newest-word register now ends the path from the decimating filter's totals
+through the rounding, which ended at ``u_int_state``'s write data pin with
+the macro's setup of -0.80 ns (+1.07 ns in release 3.0). Into a scan flop,
+with no placement to help, that path would read about -0.06 ns; the placer
+puts the register beside the totals and the path reads +1.55 ns, so the
+rounding stays where it is. The slack of each side of each macro at the
+slow corner, on the flow's extraction of the final slot, is given below
+(run 25).
+
+=============  ===========  ==========  ===============  ==========
+SRAM           Read data    Address     Enables          Write data
+=============  ===========  ==========  ===============  ==========
+u_dec_state    +0.426 ns    +1.290 ns   +1.853 ns        +4.074 ns
+u_int_state    +0.729 ns    +2.892 ns   +2.336 ns        +5.156 ns
+u_coef         +0.543 ns    +4.304 ns   +2.957 ns        +5.326 ns
+=============  ===========  ==========  ===============  ==========
+
+Every side meets the goal of +0.20 ns. The held registers take the CIC
+output with +5.58 ns, the replay registers the read data with +0.47 ns,
+and the newest-word register the rounded d with +1.55 ns.
+
+13.6 Power
+----------
+
+Release 3.0's slot took 25.6 mW in the workload, of which its SRAMs took
+1.41 mW (run 23). Slot 0 runs about 30% of the workload at R = 2 (the
+duty of ``u_coef``'s enable is 0.304), and the power tool weighs each
+macro's state-dependent clock-pin power by the duty of its enables, as if
+they were independent, from the kit's typical views (26.0 pJ a read, 33.4
+pJ a write). The figures below are the tool's estimates on that basis.
+At R = 2 the derivative's state memories make two reads and two writes
+(``u_dec_state``) and two reads and one write (``u_int_state``) a frame
+of four cycles, where release 3.0 made four reads each. From the access
+counts that is 29.7 and 21.4 pJ a cycle while the slot runs; the tool
+books 0.44 and 0.24 mW over the workload, 0.35 mW less than release 3.0's
+two-port macros. The SRAMs are therefore not where the slot's power lies:
+its 2,000 flops took 14.1 mW, almost all of it in their clock pins, since
+every register was clocked in every cycle while the slot ran 30% of the
+time.
+
+The first layout of the derivative read 26.2 mW, above the goal of
+23.4 mW. The derivative therefore clocks through clock gates every
+register that loads only with a sample, a valid word or a changed input:
+the CIC combs (each comb's last word clears once, in the first idle cycle
+after a run or a reset) and the CIC decimator's output words, the
+interpolating filter's output, the phase accumulators once at rest, the
+coefficient word, and the settings and coefficient request, which load
+only when their port differs from the register. The function at the ports
+is unchanged. The predicted and measured figures are given below.
+
+===============================  ============  ===============================
+Item                             Release 3.0   Derivative
+===============================  ============  ===============================
+slot SRAMs                       1.41 mW       1.06 mW (run 25)
+slot flops                       14.11 mW      11.00 mW (run 25)
+slot clock tree and gates        4.63 mW       4.95 mW (run 25)
+slot, whole                      25.6 mW       22.1 mW (run 25), goal 23.4 mW
+top's own logic                  19.0 mW       about 19 mW, unchanged logic
+top with four slots              121.6 mW      about 107 mW, goal 113.0 mW
+===============================  ============  ===============================
+
+13.7 Clock trunk, tree and spares
+---------------------------------
+
+The core clock trunk is laid again by the released trunk script for the
+new spine and slot clock pins, and its delay cells are balanced again on
+the derivative's slot views. With release 3.0's tree settings the
+derivative's top hung the register file's clock gates below the east tap
+eight levels deep, as release 3.0's did. The tree builder's report gives
+the cause: each slot's frequency registers share one clock gate, which
+the placer puts by the address decode in the east region, but it puts the
+registers that feed the west slots' ports at the spine's west end, 2.3 mm
+away. Such a gate's net spans the die, and the builder balanced the whole
+core clock to its far registers (taps at 2.85 ns with 13 delay cells). A
+pre-tree hook therefore gives each gate whose registers lie on both sides
+of the H-tree's centre a copy for the far registers, placed among them,
+which the trunk hangs on that side's tap. With no sink far from its tap,
+the tree repeats at the trunk's 450 um, the only distance that the
+builder keeps; 100, 200 and 300 um only add levels (run 25). Spares
+follow section 8.4 with the same rules on the new outlines.

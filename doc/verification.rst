@@ -469,6 +469,56 @@ late-clock rounds       The enable of each of the 32 rounds is        The first 
 At 6.667 ns the worst case of the lane crossings is therefore shown by
 timing, not by the testbench (design review, section 7).
 
+4.7 Release 4.0
+---------------
+
+Release 4.0, the single-port derivative, changes the filters' memory
+schedule, which depends on R, while the locked testbench runs R = 2, 5 and
+16 alone. A testbench of the slot's own ports, ``tests/sp/slot_rate_tb.sv``,
+therefore runs the slot against the model for every R from 2 to 16, and
+sign-off adds its two runs to the slot's own runs for coverage and
+mutants. Its vectors are written by ``tests/sp/gen_slot_vectors.py`` from
+the model. The runs are listed below.
+
+=====================================  ==========================================================
+Case                                   Checks
+=====================================  ==========================================================
+every R from 2 to 16                   random taps in both halves of every word, random nonzero
+                                       mixer steps and full-scale input, at least 2R + 40 frames;
+                                       every output cycle against the model, the first output
+                                       exactly D_slot = 40 cycles after its input
+R = 2, 3, 13 and 16, long runs         3,000 to 9,300 cycles each, so that the delay-line
+                                       addresses wrap; a hash of every 256 output cycles
+stop and restart                       R = 3 stopped in mid-frame, R = 2 with the enable low for
+                                       one cycle, R = 13 with the marker in the enable cycle; each
+                                       restart equal to the model's fresh start
+change of R while disabled             R changed between runs, 16 to 13 on the loaded taps
+reset in traffic                       ``rst_n`` at 30% of a run at R = 2 and at 70% at R = 13,
+                                       during a clip burst and in the cycle of a coefficient
+                                       acknowledge; zero output from the next cycle, then a fresh
+                                       run equal to the model
+clip and status                        each clipping stage alone raises ``stat_clip``;
+                                       ``stat_running`` and the coefficient port as in section 4.4
+=====================================  ==========================================================
+
+The single-port wrapper stops a simulation in which a read and a write
+meet. ``make sp-assert-fail`` runs ``+test=workload`` on the derivative's
+RTL with ``tests/sp/write_in_read.patch``, which moves the interpolating
+filter's write into frame cycle 1, a read cycle: the first error is the
+wrapper's, ``u_int_state: read and write in the same cycle``, while the
+same run passes on the unspoiled RTL (``make sp-assert``). The schedule
+itself is modelled by ``make sp-schedule`` for every R at CIC orders 3 to 5
+and fails when one write is moved into a read cycle (specification,
+section 13.2).
+
+The latency check of section 4.5 compares release 2.1's RTL and the
+derivative's, which now differ, through the locked testbench at both
+6.667 and 7.5 ns (``make sp-latency``, 24 runs a set). Its seen-to-fail
+case adds one register inside the derivative's slot
+(``tests/sp/slot_extra_stage.patch``, ``make sp-latency-fail``): the
+testbench passes all 24 runs, and the check reports every run one cycle
+late at both periods.
+
 5 Own checks
 ============
 
@@ -511,6 +561,17 @@ grade latency (release 3.0)     ``make g150-latency``         lane latency lines
                                                               section line 0 cycles and first DAC
                                                               output cycle of the twelve runs at
                                                               6.667 ns equal to release 2.1's
+derivative latency (release     ``make sp-latency``           as above, at 6.667 and 7.5 ns, on     ``make sp-latency-fail``
+4.0)                                                          the derivative's RTL
+single-port schedule (release   ``make sp-schedule``,         no read and write in one cycle, no    ``make sp-schedule``
+4.0)                            ``make sp-assert``            read before its write, in the model   (spoiled model), ``make
+                                                              for every R and in the testbench      sp-assert-fail``
+pins (release 4.0)              ``make sp-pins``              each pin's edge, layer and order      ``make sp-pins-fail``
+                                                              against release 3.0's abstracts
+equivalence of the top          ``make equiv-dcss_sp``        the top's final netlist against the   ``make equiv-dcss_sp-fail``
+(release 4.0)                                                 RTL from any power-up state; where
+                                                              the tree hook copied a clock gate,
+                                                              from the resets held four cycles
 ==============================  ============================  ====================================  ======================
 
 6 Mutant survivors

@@ -7,7 +7,7 @@
 
 SP_CHECKS := $(BUILD)/sp_checks
 
-.PHONY: sp-scan-sim sp-xprop sp-spares sp-floorplan equiv-slot_sp equiv-dcss_sp sp-metal5 sp-metal5-fail \
+.PHONY: sp-scan-sim sp-xprop sp-spares sp-floorplan equiv-slot_sp equiv-dcss_sp equiv-dcss_sp-fail sp-metal5 sp-metal5-fail \
         sp-incontext sp-own-checks sp-views sp-views-sdc sp-pictures sp-pins sp-pins-lefs sp-pins-fail sp-power
 
 # ==========================================================================
@@ -47,15 +47,29 @@ equiv-slot_sp: sp-src
 	$(MAKE) --no-print-directory equiv-slot RTL="$(SP_RTL)" VERIFY=$(SP_VERIFY) \
 	  EQUIV_SOURCE_slot=$(BUILD)/slot_sp/results/$(SP_EQUIV_STAGE)
 
-# The top's tree hook copies a clock gate for its far registers, and the
-# copy's latch may power up in a state that the RTL's one gate lacks, so
-# the top is compared from its resets, held four cycles.
+# The top is compared from any power-up state, as every release's. Where
+# the tree hook copied a clock gate for its far registers (its log names
+# each copy), the copy's latch may power up in a state that the RTL's one
+# gate lacks, and the top is then compared from its resets, held four
+# cycles.
 SP_EQUIV_RESETS := core_rst_n hresetn lane0_rst_n lane1_rst_n lane2_rst_n lane3_rst_n
+SP_EQUIV_TOP_ENV = $(EQUIV_ENV) EQUIV_RTL="$(SP_RTL)" EQUIV_RESETS="$(SP_EQUIV_RESETS)" \
+                   EQUIV_CLOCKS="core_clk lane0_clk lane1_clk lane2_clk lane3_clk hclk" EQUIV_BLACKBOXES="$(dcss_BLACKBOXES)"
+SP_TREE_LOG     := $(BUILD)/dcss_sp/logs/4_1_cts.log
 
 equiv-dcss_sp: sp-src
-	$(EQUIV_ENV) EQUIV_RTL="$(SP_RTL)" EQUIV_RESETS="$(SP_EQUIV_RESETS)" \
-	  EQUIV_CLOCKS="core_clk lane0_clk lane1_clk lane2_clk lane3_clk hclk" EQUIV_BLACKBOXES="$(dcss_BLACKBOXES)" \
-	  tools/equiv_reset.sh dcss $(BUILD)/dcss_sp/results/$(SP_EQUIV_STAGE) $(SP_VERIFY)/dcss/equiv
+	test -s $(SP_TREE_LOG)
+	if grep -q 'go to a copy' $(SP_TREE_LOG); then \
+	  grep 'go to a copy' $(SP_TREE_LOG); \
+	  $(SP_EQUIV_TOP_ENV) tools/equiv_reset.sh dcss $(BUILD)/dcss_sp/results/$(SP_EQUIV_STAGE) $(SP_VERIFY)/dcss/equiv; \
+	else \
+	  $(SP_EQUIV_TOP_ENV) tools/equiv.sh dcss $(BUILD)/dcss_sp/results/$(SP_EQUIV_STAGE) $(SP_VERIFY)/dcss/equiv; \
+	fi
+
+# One NAND of the top turned into a NOR must give exit 1 from its resets.
+equiv-dcss_sp-fail: sp-src
+	$(SP_EQUIV_TOP_ENV) tools/equiv_reset.sh dcss $(BUILD)/dcss_sp/results/$(SP_EQUIV_STAGE) $(SP_VERIFY)/dcss/equiv_spoiled spoil; \
+	  status=$$?; echo "spoiled top netlist: exit $$status"; test $$status -eq 1
 
 # ==========================================================================
 # Metal5 over the spine-side SRAMs
