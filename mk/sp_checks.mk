@@ -262,8 +262,10 @@ sp-pins-fail: sp-pins-lefs
 # ==========================================================================
 # Power and supply drop against release 3.0
 # ==========================================================================
-SP_POWER_RUNS = --run slot 'release 3.0' $(BUILD)/signoff/slot_150 --run slot 'release 4.0' $(BUILD)/signoff/slot_sp \
-                --run dcss 'release 3.0' $(BUILD)/signoff/dcss_150 --run dcss 'release 4.0' $(BUILD)/signoff/dcss_sp
+# Release 3.0's figures are its recorded sign-off figures (runs/power),
+# since make signoff builds release 3.0's layouts but signs off neither.
+SP_POWER_RUNS = --baseline slot 'release 3.0' runs/power/r30_slot.tsv --run slot 'release 4.0' $(BUILD)/signoff/slot_sp \
+                --baseline dcss 'release 3.0' runs/power/r30_dcss.tsv --run dcss 'release 4.0' $(BUILD)/signoff/dcss_sp
 
 sp-power:
 	mkdir -p $(SP_CHECKS)

@@ -2,7 +2,7 @@
 # ==========================================================================
 # sp_power_table.py: power, supply drop and SRAM share by release
 # ==========================================================================
-"""Usage: sp_power_table.py --run LEVEL NAME FOLDER [--run ...]
+"""Usage: sp_power_table.py [--baseline LEVEL NAME FILE] --run LEVEL NAME FOLDER [--run ...]
 
 Reads the report of each sign-off run FOLDER (report.json, and the power
 step's per-instance table power/instances.tsv) and prints one table a
@@ -13,6 +13,11 @@ own run, so its SRAM power is the slots' count times the SRAM power of the
 slot run given in the same column, once that run's power is the one the
 top's report names. Exits 1 when a figure is missing or does not agree,
 2 on a usage error or a crash.
+
+A baseline is a release whose sign-off folders are not built here: FILE
+holds its figures as rows of key and value (power, sram, ir_mv, ir_pct,
+die in mm2, placed, all_cells, and sram:INSTANCE for each SRAM), with the
+run that gave each in a comment. It is printed as a run of its own.
 """
 
 import argparse
@@ -206,12 +211,50 @@ def level_table(level, runs):
     return rst(rows)
 
 
+def read_baseline(level, name, path):
+    """Figures of a release recorded in FILE."""
+    run = {'level': level, 'name': name, 'folder': path, 'values': {}, 'srams': {}, 'problems': [],
+           'baseline': True}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        run['problems'].append(f'cannot read {path} ({error.strerror})')
+        return run
+    for line in lines:
+        if not line.strip() or line.startswith('#'):
+            continue
+        fields = line.split('\t')
+        if len(fields) != 2:
+            run['problems'].append(f'{path}: unreadable line {line!r}')
+            continue
+        key, text = fields
+        try:
+            value = float(text)
+        except ValueError:
+            run['problems'].append(f'{path}: unreadable value {text!r}')
+            continue
+        if key.startswith('sram:'):
+            run['srams'][key[5:]] = ('recorded', value)
+        else:
+            run['values'][key] = value
+    for key in ('power', 'sram', 'ir_pct', 'die', 'placed'):
+        if key not in run['values']:
+            run['problems'].append(f'{path}: no {key}')
+    if 'sram' in run['values'] and run['values'].get('power'):
+        run['values']['share'] = run['values']['sram'] / run['values']['power'] * 100
+    run['values']['verdict'] = 'recorded'
+    run['how'] = f'the record {path}'
+    return run
+
+
 def main():
     parser = argparse.ArgumentParser(description='Power, supply drop and SRAM share by release')
+    parser.add_argument('--baseline', nargs=3, action='append', default=[], metavar=('LEVEL', 'NAME', 'FILE'))
     parser.add_argument('--run', nargs=3, action='append', required=True, metavar=('LEVEL', 'NAME', 'FOLDER'))
     args = parser.parse_args()
 
-    runs = [read_run(level, name, folder) for level, name, folder in args.run]
+    runs = [read_baseline(level, name, path) for level, name, path in args.baseline]
+    runs += [read_run(level, name, folder) for level, name, folder in args.run]
     keys = [(run['level'], run['name']) for run in runs]
     if len(set(keys)) != len(keys):
         print('sp_power_table.py: a level and name are given twice', file=sys.stderr)
@@ -220,6 +263,8 @@ def main():
     # SRAM power, slots first since the tops take theirs
     slot_runs = {}
     for run in sorted(runs, key=lambda run: run['level'] != SLOT_CELL):
+        if run.get('baseline'):
+            continue
         if run['problems'] and 'report' not in run:
             continue
         try:
