@@ -295,29 +295,41 @@ layout-checks: slot dcss
 # in the whole sign-off runs of make signoff-r11.
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci-sp ci-place-sp ci-g150-layout ci-r21-function ci-place-g150 ci-place-r2 ci-r2-placement
+.PHONY: ci-sp ci-sp-function-slot ci-sp-function-top ci-place-sp ci-g150-layout ci-r21-function ci-place-g150 \
+        ci-place-r2 ci-r2-placement
 
-# Release 2.1's checks run in the background of the same recipe, not by
-# make -j, whose job slots would reach the flow's own stages.
+# The function checks of release 2.1 and of each level of the derivative
+# run in the background of the same recipe, not by make -j, whose job
+# slots would reach the flow's own stages; the layout checks run in front.
+CI_JOBS := ci-r21-function ci-sp-function-slot ci-sp-function-top
+
 ci:
 	signoff lock
 	$(MAKE) --no-print-directory r2-src r21-src sp-src
 	mkdir -p $(CI_OUT)
-	{ $(MAKE) --no-print-directory ci-r21-function > $(CI_OUT)/r21_function.log 2>&1; \
-	  echo $$? > $(CI_OUT)/r21_function.status; } & \
+	for job in $(CI_JOBS); do \
+	  { $(MAKE) --no-print-directory $$job > $(CI_OUT)/$$job.log 2>&1; echo $$? > $(CI_OUT)/$$job.status; } & \
+	done; \
 	$(MAKE) --no-print-directory ci-sp; status=$$?; wait; \
-	cat $(CI_OUT)/r21_function.log; \
-	test $$status -eq 0 && test "$$(cat $(CI_OUT)/r21_function.status)" = 0
+	for job in $(CI_JOBS); do \
+	  cat $(CI_OUT)/$$job.log; echo "$$job: exit $$(cat $(CI_OUT)/$$job.status)"; \
+	  test "$$(cat $(CI_OUT)/$$job.status)" = 0 || status=1; \
+	done; \
+	test $$status -eq 0
 
 ci-r21-function:
 	signoff run signoff/slot_r2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot_r2
 	signoff run signoff/dcss_r21.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss_r21
 
+ci-sp-function-slot:
+	signoff run signoff/slot_sp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot_sp
+
+ci-sp-function-top:
+	signoff run signoff/dcss_sp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss_sp
+
 # The top's early run reads the slot's stage views, since CI makes no
 # sign-off run of the slot whose extraction the delivered views need.
 ci-sp:
-	signoff run signoff/slot_sp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot_sp
-	signoff run signoff/dcss_sp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss_sp
 	$(MAKE) --no-print-directory sp-schedule sp-slot-bench SP_BENCH_RTL=$(SP_SRC)/rtl
 	$(MAKE) --no-print-directory sp-assert sp-assert-fail
 	$(MAKE) --no-print-directory ci-place-sp

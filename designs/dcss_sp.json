@@ -118,6 +118,7 @@
   "spec": "doc/plan.rst",
   "model": "model/dcss_model.py",
   "macros": [
+    "slot",
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",

@@ -57,9 +57,10 @@ SP_EQUIV_TOP_ENV = $(EQUIV_ENV) EQUIV_RTL="$(SP_RTL)" EQUIV_RESETS="$(SP_EQUIV_R
                    EQUIV_CLOCKS="core_clk lane0_clk lane1_clk lane2_clk lane3_clk hclk" EQUIV_BLACKBOXES="$(dcss_BLACKBOXES)"
 SP_TREE_LOG     := $(BUILD)/dcss_sp/logs/4_1_cts.log
 
+# A placed top has no tree yet, and so no copy.
 equiv-dcss_sp: sp-src
-	test -s $(SP_TREE_LOG)
-	if grep -q 'go to a copy' $(SP_TREE_LOG); then \
+	$(if $(filter 3_place.odb,$(SP_EQUIV_STAGE)),,test -s $(SP_TREE_LOG))
+	if [ "$(SP_EQUIV_STAGE)" != 3_place.odb ] && grep -q 'go to a copy' $(SP_TREE_LOG); then \
 	  grep 'go to a copy' $(SP_TREE_LOG); \
 	  $(SP_EQUIV_TOP_ENV) tools/equiv_reset.sh dcss $(BUILD)/dcss_sp/results/$(SP_EQUIV_STAGE) $(SP_VERIFY)/dcss/equiv; \
 	else \
