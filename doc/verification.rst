@@ -645,3 +645,26 @@ release 2.1 does not change, which remain open.
 Release 3.0 changes no RTL, so the bars of the mutant check are met by the
 draw of the grade's sign-off on units that are unchanged, and no survivor
 can lie in a changed unit, since there is none.
+
+Release 4.0 changes the filters, the CIC units, the phase accumulators
+and the slot's input registers. Sign-off's draw on the derivative's slot
+catches 28 of 30 mutants and 18 of 20 in control logic with the locked
+testbench alone, which is what binds at a release, and 94 control mutants
+were set aside by its rules (idle RAM pins, unused reads, scan mode) and
+drawn again (run 26). The survivors are listed below. Those of the changed
+units change no output, so no test can catch them.
+
+=========================  ===================================  ==================================================  ================
+Unit                       Mutation                             Why no test catches it                              Run
+=========================  ===================================  ==================================================  ================
+decimating filter          ``pending`` (held samples) without   after reset the decimator's run is low and clears   none
+                           its reset                            the count in the first cycle; a held word written
+                                                                before that goes to an address that the next run
+                                                                writes before it reads it
+interpolating filter       ``pending`` stuck at 1 in ``pending  the newest word is written again, to the same       none
+                           && !store``                          address with the same data, in every cycle
+                                                                without a read, which changes no word of the
+                                                                memory
+slot coefficient port      ``coef_access`` stuck at 1 in the    as release 1.0's survivor above                     none
+                           read enable
+=========================  ===================================  ==================================================  ================
