@@ -22,6 +22,7 @@ END_STOP = 0
 END_RESET = 1
 OP_WRITE = 0x100
 OP_RESET = 0x200
+OP_HOLD = 0x400              # the port keeps the request until the next one
 MARKER_SPACING = 97          # later markers of a run, which the slot ignores
 CLIP_LAG = 41                # the bench's window for stat_clip after the span of a clip
 D_SLOT = 40
@@ -29,6 +30,10 @@ ZERO_LAG = 3                 # the bench's last model output, after the enable r
 HASH_BLOCK = 256
 PEAK_MIN = 8000              # least output peak of a run without clips
 PHASE_LOW = (1 << 22) - 1    # phase bits below the table index
+FLIP_RATE = 2
+FLIP_LENGTH = 72             # samples of a run after a one-bit step change
+FLIP_SHOWN = 4               # least I and Q outputs that a missed change alters
+FLIP_ADDRESS = 0x96          # word of the one-bit request changes
 
 
 # ==========================================================================
@@ -210,15 +215,21 @@ class Plan:
         self.hashes = []
         self.image = [None] * 256
         self.generator = np.random.default_rng(SEED)
+        self.flips = np.random.default_rng(SEED + 1)
+        self.port = None
 
-    # coefficient port
-    def write(self, address, value):
-        self.ops.append((OP_WRITE | address, value & 0xFFFFFFFF))
-        self.image[address] = value & 0xFFFFFFFF
+    # coefficient port; a held read leaves the write data as it was
+    def write(self, address, value, hold=False):
+        value &= 0xFFFFFFFF
+        self.ops.append(((OP_HOLD if hold else 0) | OP_WRITE | address, value))
+        self.image[address] = value
+        self.port = (1, address, value) if hold else None
 
-    def read(self, address, reset=False):
+    def read(self, address, reset=False, hold=False):
         assert self.image[address] is not None
-        self.ops.append(((OP_RESET if reset else 0) | address, self.image[address]))
+        assert not (hold and reset)
+        self.ops.append(((OP_HOLD if hold else 0) | (OP_RESET if reset else 0) | address, self.image[address]))
+        self.port = (0, address, self.port[2]) if hold else None
         if reset:
             self.image = [None] * 256
 
@@ -229,19 +240,64 @@ class Plan:
             if address == 100:
                 self.read(7)
 
-    def load(self, words, junk=2):
+    def load(self, words, junk=2, generator=None):
+        generator = generator or self.generator
         for address, word in enumerate(words):
             self.write(address, word)
         self.read(0)
         for address in range(len(words), min(len(words) + junk, 256)):
-            self.write(address, int(self.generator.integers(0, 1 << 32)))
+            self.write(address, int(generator.integers(0, 1 << 32)))
         self.read(len(words) - 1)
-        self.write(255, int(self.generator.integers(0, 1 << 32)))
+        self.write(255, int(generator.integers(0, 1 << 32)))
         self.read(len(words))
+
+    def held(self, write, address, value=None):
+        """One held request, one bit away from the last."""
+        before = self.port
+        if write:
+            self.write(address, value, hold=True)
+        else:
+            self.read(address, hold=True)
+        change = (before[0] ^ self.port[0]) << 40 | (before[1] ^ self.port[1]) << 32 | (before[2] ^ self.port[2])
+        assert bin(change).count("1") == 1
+
+    def request_flips(self, address):
+        """Requests that change one bit of the port each: the write flag
+        both ways, every address bit and every data bit. A register that
+        missed the change would read the old address, write instead of read
+        or the other way, or write the old data, and each shows as a read
+        that returns a word other than the memory's."""
+        generator = self.flips
+        neighbours = [address ^ (1 << bit) for bit in range(8)]
+        for neighbour in neighbours:
+            self.write(neighbour, int(generator.integers(0, 1 << 32)))
+        word = int(generator.integers(0, 1 << 32))
+        assert word not in [self.image[neighbour] for neighbour in neighbours]
+
+        # write then read, then each address bit there and back
+        self.read(neighbours[0])
+        self.write(address, word, hold=True)
+        self.held(0, address)
+        for neighbour in neighbours:
+            self.held(0, neighbour)
+            self.held(0, address)
+
+        # read then write of a word that differs from the memory
+        self.held(0, neighbours[7])
+        self.held(1, neighbours[7], word)
+        self.held(0, neighbours[7])
+        self.held(0, address)
+
+        # each data bit, written alone and read back
+        for bit in range(32):
+            self.held(1, address, word)
+            word ^= 1 << bit
+            self.held(1, address, word)
+            self.held(0, address)
 
     # one run of the slot, from its marker to its end in traffic
     def run(self, part, rate, x_i, x_q, down_freq, up_freq, lead, end=END_STOP, gap=6,
-            reset_percent=0, clips_expected=(), soak_seed=0, label=""):
+            reset_percent=0, clips_expected=(), soak_seed=0, flips=(0, 0), label=""):
         length = len(x_i)
         words = self.image[:2 * rate]
         assert None not in words, "R=%d run needs its words written" % rate
@@ -271,7 +327,7 @@ class Plan:
                               len(self.ops) - self.op_start, self.op_start, lead, length,
                               0 if soak_seed else len(self.samples), end, gap, first,
                               len(bursts), len(self.bursts), mask, reset_percent,
-                              soak_seed, len(self.hashes), hash_count, 0])
+                              soak_seed, len(self.hashes), hash_count, flips[0], flips[1]])
         self.op_start = len(self.ops)
         if soak_seed:
             self.hashes.extend(hashes)
@@ -423,6 +479,79 @@ def rotation_run(plan, part, rate, turn, **options):
              end=END_RESET, label="up_mixer alone, reset", **options)
 
 
+def flip_pair(generator, bit):
+    """Two phase steps that differ in the bit alone. Below bit 22, the
+    table index, the one with the bit set is the bit times the inverse of 3
+    modulo 2^22, so that at sample n = 3m its phase has m times the bit
+    below the index, less than the n times the bit between the two phases:
+    the indices differ at every third sample, from sample 3 on, even for
+    bit 0."""
+    high = int(generator.integers(0, 1 << 10)) << 22
+    if bit < 22:
+        low = pow(3, -1, 1 << (22 - bit)) << bit
+    else:
+        low = int(generator.integers(0, 1 << 22))
+    set_step = high | low | (1 << bit)
+    return set_step, set_step ^ (1 << bit)
+
+
+def flip_run(plan, part, port, bit, **options):
+    """A short run whose phase step on the port is one bit away from the
+    step driven for a cycle just before, with the other step unchanged. A
+    register that missed the change would run on the step before, which
+    must alter at least FLIP_SHOWN compared outputs."""
+    generator = plan.flips
+    rate = FLIP_RATE
+    length = FLIP_LENGTH
+    compared = length + ZERO_LAG - D_SLOT
+    words = plan.image[:2 * rate]
+    previous = plan.segments[-1]
+    for _ in range(40):
+        steps = flip_pair(generator, bit)
+        if generator.integers(0, 2):
+            steps = steps[::-1]
+        other = random_step(generator)
+        down_freq, up_freq = (steps[0], other) if port == "down" else (other, steps[0])
+        before = (steps[1], other) if port == "down" else (other, steps[1])
+        x_i, x_q = rich_input(generator, rate, down_freq, length)
+        for _ in range(40):
+            trace, clips = traced(x_i, x_q, rate, down_freq, up_freq, words)
+            if not stages_clipped(clips):
+                break
+            x_i = x_i * 9 // 10
+            x_q = x_q * 9 // 10
+        if stages_clipped(clips) or first_output(trace) != 5 * rate - 1:
+            continue
+        missed = model.slot_trace(x_i, x_q, rate, model.ORDER, *before, words)
+        shown = sum(int(np.count_nonzero(trace["z"][k][:compared] != missed["z"][k][:compared]))
+                    for k in (0, 1))
+        if shown >= FLIP_SHOWN:
+            break
+    else:
+        raise ValueError("%s bit %d: no run that shows a missed change" % (port, bit))
+
+    # the step before must itself be loaded by a register that misses any
+    # one-bit change, so it is at least two bits from the last run's
+    distance = bin((previous[2] ^ before[0]) << 32 | (previous[3] ^ before[1])).count("1")
+    assert distance >= 2
+    flips = (down_freq ^ before[0], up_freq ^ before[1])
+    plan.run(part, rate, x_i, x_q, down_freq, up_freq, flips=flips,
+             label="%s_freq bit %d, %d shown" % (port, bit, shown), **options)
+
+
+def step_flips(plan, part, port, requests=False):
+    """Window taps at R = 2, the one-bit request changes if asked, then a
+    run for each bit of the port's phase step."""
+    rate = FLIP_RATE
+    decimating = window_taps(2 * rate, 32768)
+    phase = window_taps(rate, 32768)
+    if requests:
+        plan.request_flips(FLIP_ADDRESS)
+    plan.load(model.join_coef(decimating, np.concatenate((phase, phase[::-1]))), generator=plan.flips)
+    for bit in range(32):
+        flip_run(plan, part, port, bit, lead=2, gap=2)
+
+
 # ==========================================================================
 # Parts
 # ==========================================================================
@@ -430,7 +559,8 @@ def rotation_run(plan, part, rate, turn, **options):
 def build():
     plan = Plan()
 
-    # part 1: R = 2 to 11, the stop and restart at R = 3, the reset at R = 2
+    # part 1: R = 2 to 11, the stop and restart at R = 3, the reset at R = 2,
+    # each bit of the down step changed alone
     plan.fill()
     quiet_run(plan, 1, 2, 200, 1, down_carry=True, lead=5, gap=0, label="first start")
     quiet_run(plan, 1, 2, 90, 1, reload=False, at_once=True, label="restart at once")
@@ -446,9 +576,11 @@ def build():
     plan.read(0, reset=True)
     rotation_run(plan, 1, 2, 420, lead=3, reset_percent=25)
     swell_run(plan, 1, 4, "fir_decimator", lead=6)
+    step_flips(plan, 1, "down")
 
     # part 2: R = 12 to 16, the rate change on kept words, the short stop
-    # and the reset at R = 13
+    # and the reset at R = 13, each bit of the up step and of the request
+    # changed alone
     plan.fill()
     quiet_run(plan, 2, 16, 2 * 16 + 50, 7, lead=6, label="first start")
     quiet_run(plan, 2, 13, 2 * 13 + 50, 5, reload=False, lead=3, gap=0, label="R=16 words kept")
@@ -462,6 +594,7 @@ def build():
                   lead=3 + rate % 4, label="rate change")
     plan.read(0, reset=True)
     swell_run(plan, 2, 8, "fir_interpolator", lead=4)
+    step_flips(plan, 2, "up", requests=True)
     return plan
 
 

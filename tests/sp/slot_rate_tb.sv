@@ -22,8 +22,8 @@ module slot_rate_tb;
   localparam int SOAK_MARKER   = 97;     // marker spacing of a soak input
   localparam int HASH_BLOCK    = 256;    // soak outputs under one hash word
 
-  localparam int PLAN_FIELDS   = 20;
-  localparam int MAX_RUNS      = 64;
+  localparam int PLAN_FIELDS   = 21;
+  localparam int MAX_RUNS      = 128;
   localparam int MAX_SAMPLES   = 65536;
   localparam int MAX_OPS       = 4096;
   localparam int MAX_BURSTS    = 1024;
@@ -55,6 +55,8 @@ module slot_rate_tb;
   localparam int FIELD_SOAK_SEED   = 16;
   localparam int FIELD_HASH_START  = 17;
   localparam int FIELD_HASH_COUNT  = 18;
+  localparam int FIELD_DOWN_FLIP   = 19;
+  localparam int FIELD_UP_FLIP     = 20;
 
   localparam int END_STOP      = 0;
   localparam int END_RESET     = 1;
@@ -62,6 +64,7 @@ module slot_rate_tb;
   // coefficient accesses: control word, then data
   localparam int OP_WRITE      = 8;
   localparam int OP_RESET      = 9;
+  localparam int OP_HOLD       = 10;
 
   // what a run expects at the output in a cycle
   localparam int OUT_ZERO      = 0;
@@ -175,6 +178,8 @@ module slot_rate_tb;
   int          clip_cycles     = 0;
   int          acks_seen       = 0;
   int          refused         = 0;
+  int          held            = 0;
+  int          flipped         = 0;
   int          resets          = 0;
   int          rates_run [int];
 
@@ -325,6 +330,7 @@ module slot_rate_tb;
     int    start;
     string stages;
     string ending;
+    string flips;
 
     start = field(run, FIELD_BURST_START);
     for (int b = start; b < start + field(run, FIELD_BURSTS); b++)
@@ -344,9 +350,13 @@ module slot_rate_tb;
       if ((field(run, FIELD_CLIP_STAGES) & (1 << s)) != 0) stages = {stages, stages == "" ? "" : ", ", stage_name(s)};
     if (stages == "") stages = "none";
     ending = field(run, FIELD_END) == END_RESET ? "reset" : "stop";
-    $display("RUN %0d: R=%0d, x[0] in cycle %0d, first output at x[0] + %0d = D_slot + %0d, %0d samples, %s in traffic, clips: %s",
+    flips  = "";
+    if (field(run, FIELD_DOWN_FLIP) != 0 || field(run, FIELD_UP_FLIP) != 0)
+      flips = $sformatf(", steps flipped by %h %h the cycle before", plan_data[run * PLAN_FIELDS + FIELD_DOWN_FLIP],
+                        plan_data[run * PLAN_FIELDS + FIELD_UP_FLIP]);
+    $display("RUN %0d: R=%0d, x[0] in cycle %0d, first output at x[0] + %0d = D_slot + %0d, %0d samples, %s in traffic, clips: %s%s",
              run, field(run, FIELD_RATE), run_c0[run], run_first[run] - run_c0[run], field(run, FIELD_FIRST),
-             field(run, FIELD_LENGTH), ending, stages);
+             field(run, FIELD_LENGTH), ending, stages, flips);
     run_done[run] = 1'b1;
     runs_done++;
     rates_run[field(run, FIELD_RATE)] = 1;
@@ -493,7 +503,9 @@ module slot_rate_tb;
   endtask
 
   // One request while disabled; a request marked for reset is cut by rst_n
-  // in the cycle of its acknowledge.
+  // in the cycle of its acknowledge. A held request stays on the port until
+  // the next, and a held read leaves coef_wdata as it was, so that the
+  // generator can make each request one bit away from the last.
   task automatic coefficient_access(input int index);
     logic [31:0] control;
     logic [31:0] data;
@@ -505,17 +517,21 @@ module slot_rate_tb;
     coef_req   = 1'b1;
     coef_write = control[OP_WRITE];
     coef_addr  = control[7:0];
-    coef_wdata = control[OP_WRITE] ? data : filler;
+    if (control[OP_WRITE]) coef_wdata = data;
+    else if (!control[OP_HOLD]) coef_wdata = filler;
+    if (control[OP_HOLD]) held++;
     ack_cycle.push_back(cycle + ACK_DELAY);
     ack_read.push_back(!control[OP_WRITE]);
     ack_word.push_back(data);
 
     step();
     drive_filler(1'b0);
-    coef_req   = 1'b0;
-    coef_write = 1'b0;
-    coef_addr  = filler[7:0];
-    coef_wdata = filler;
+    coef_req = 1'b0;
+    if (!control[OP_HOLD]) begin
+      coef_write = 1'b0;
+      coef_addr  = filler[7:0];
+      coef_wdata = filler;
+    end
 
     if (control[OP_RESET]) begin
       step();
@@ -548,7 +564,17 @@ module slot_rate_tb;
 
     // settings, with a marker just before the enable; a lead of -1 keeps
     // the last run's settings and enables right after its stop, so that the
-    // enable register is low for one cycle alone
+    // enable register is low for one cycle alone. Flip masks put the steps
+    // one bit away for a cycle before, so that a settings register that
+    // missed a one-bit change would run on the wrong step.
+    if (field(run, FIELD_DOWN_FLIP) != 0 || field(run, FIELD_UP_FLIP) != 0) begin
+      if (lead < 0) fail("bench: a run at once with flipped steps");
+      step();
+      drive_filler(1'b0);
+      cfg_down_freq = plan_data[run * PLAN_FIELDS + FIELD_DOWN_FREQ] ^ plan_data[run * PLAN_FIELDS + FIELD_DOWN_FLIP];
+      cfg_up_freq   = plan_data[run * PLAN_FIELDS + FIELD_UP_FREQ] ^ plan_data[run * PLAN_FIELDS + FIELD_UP_FLIP];
+      flipped++;
+    end
     if (lead >= 0) begin
       step();
       drive_filler(1'b1);
@@ -653,9 +679,9 @@ module slot_rate_tb;
     for (int r = 0; r < run_count; r++)
       if (run_c0[r] >= 0 && !run_done[r]) fail($sformatf("bench: run %0d never drained", r));
 
-    $display("SUMMARY slot_rate part %0d: %0d runs at %0d rates, %0d output cycles compared and %0d hashed, %0d nonzero, %0d cycles of stat_clip, %0d acknowledges, %0d requests refused, %0d resets",
+    $display("SUMMARY slot_rate part %0d: %0d runs at %0d rates, %0d output cycles compared and %0d hashed, %0d nonzero, %0d cycles of stat_clip, %0d acknowledges, %0d requests held, %0d requests refused, %0d runs one bit from the steps before, %0d resets",
              part, runs_done, rates_run.num(), cycles_compared, cycles_hashed, nonzero_outputs, clip_cycles, acks_seen,
-             refused, resets);
+             held, refused, flipped, resets);
     $display("BENCH PASS");
     $finish;
   end
