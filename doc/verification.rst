@@ -499,6 +499,12 @@ reset in traffic                       ``rst_n`` at 30% of a run at R = 2 and at
                                        run equal to the model
 clip and status                        each clipping stage alone raises ``stat_clip``;
                                        ``stat_running`` and the coefficient port as in section 4.4
+one-bit changes of the settings and    each bit of both frequency steps flipped alone between runs
+of the coefficient request             at R = 2, with steps chosen so that even bit 0 moves the NCO
+                                       table index within the run; each bit of the request's flag,
+                                       address and data changed alone, with read-back, since the
+                                       derivative clocks those registers only when their port
+                                       differs
 =====================================  ==========================================================
 
 The single-port wrapper stops a simulation in which a read and a write
@@ -651,8 +657,13 @@ and the slot's input registers. Sign-off's draw on the derivative's slot
 catches 28 of 30 mutants and 18 of 20 in control logic with the locked
 testbench alone, which is what binds at a release, and 94 control mutants
 were set aside by its rules (idle RAM pins, unused reads, scan mode) and
-drawn again (run 26). The survivors are listed below. Those of the changed
-units change no output, so no test can catch them.
+drawn again (run 26). The top's draw, on the same slot RTL through the
+locked testbench, left two survivors in the slot. The survivors are listed
+below. One was then caught by a better test in the slot bench; the others
+change no output, so no test can catch them. Five more mutants of the same
+comparators (bits 0 and 31 of the down step, bit 5 of the address, bit 17
+of the data and the write flag) were applied by hand and fail the slot
+bench too.
 
 =========================  ===================================  ==================================================  ================
 Unit                       Mutation                             Why no test catches it                              Run
@@ -667,4 +678,10 @@ interpolating filter       ``pending`` stuck at 1 in ``pending  the newest word 
                                                                 memory
 slot coefficient port      ``coef_access`` stuck at 1 in the    as release 1.0's survivor above                     none
                            read enable
+interpolating filter       ``!store`` stuck at 1 in the term    as the survivor two rows above: the newest word is  none
+(top's draw)               of ``pending``                       written again with the same data
+slot settings (top's       bit 2 of ``cfg_up_freq`` inverted    caught now: the settings register misses a change   ``slot_rate_tb``
+draw)                      in the settings gate's comparator    of that bit alone, which the slot bench makes for   ``+part=2``
+                                                                every bit of both steps and checks against the
+                                                                model (run 62 of the part)
 =========================  ===================================  ==================================================  ================
