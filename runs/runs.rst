@@ -74,4 +74,8 @@ Run    Level and commit            Stage        WNS       TNS        Hold      O
 23     dcss_150 in context         flat timing  +0.369    0          +0.083    --        --     6.67         23_g150_signoff.rst
 24     slot_150, b6e84de           release      +0.371    0          +0.086    0         0      1.04         24_release_3_0.rst
 24     dcss_150, b6e84de           release      +0.560    0          +0.098    0         0      6.67         24_release_3_0.rst
+25     slot_sp, trial s1           routed       +0.418    0          +0.075    0         --     0.923        25_sp_layout.rst
+25     slot_sp, trial s4           routed       +0.423    0          +0.066    0         --     0.923        25_sp_layout.rst
+25     dcss_sp, trial t2           global rte   -1.211    --         +0.101    269       --     6.18         25_sp_layout.rst
+25     dcss_sp, trial t4           routed       +0.449    0          +0.073    0         --     6.18         25_sp_layout.rst
 =====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  ============================

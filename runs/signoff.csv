@@ -90,6 +90,25 @@ dcss_r21,setup_slack_ns,0.78247
 dcss_r21,synth_cells,8160
 dcss_r21,timed_endpoints,14365
 dcss_r21,wire_length_um,3.07567e+06
+dcss_sp,bench_cycles,10455
+dcss_sp,bench_lane_latency_cycles,2.171
+dcss_sp,bench_output_rate,1
+dcss_sp,bench_workload_end_ns,69107
+dcss_sp,bench_workload_start_ns,34765
+dcss_sp,cell_area_um2,290767
+dcss_sp,core_area_um2,6.06369e+06
+dcss_sp,die_area_um2,6.17839e+06
+dcss_sp,excepted_endpoints,1820
+dcss_sp,exceptions,18
+dcss_sp,hold_slack_ns,0.089213
+dcss_sp,max_delays_ns,6
+dcss_sp,output_rate_msps,149.993
+dcss_sp,period_ns,6.667
+dcss_sp,power_mw,108.932
+dcss_sp,setup_slack_ns,0.427598
+dcss_sp,synth_cells,8188
+dcss_sp,timed_endpoints,14369
+dcss_sp,wire_length_um,2.87497e+06
 slot,bench_cycles,10437
 slot,bench_lane_latency_cycles,2.263
 slot,bench_output_rate,1
@@ -141,3 +160,20 @@ slot_r2,setup_slack_ns,0.761153
 slot_r2,synth_cells,22953
 slot_r2,timed_endpoints,8438
 slot_r2,wire_length_um,979845
+slot_sp,bench_cycles,10455
+slot_sp,bench_lane_latency_cycles,2.171
+slot_sp,bench_output_rate,1
+slot_sp,bench_workload_end_ns,69107
+slot_sp,bench_workload_start_ns,34765
+slot_sp,cell_area_um2,387852
+slot_sp,core_area_um2,907022
+slot_sp,die_area_um2,923323
+slot_sp,excepted_endpoints,0
+slot_sp,exceptions,4
+slot_sp,hold_slack_ns,0.102524
+slot_sp,period_ns,6.667
+slot_sp,power_mw,22.5665
+slot_sp,setup_slack_ns,0.425764
+slot_sp,synth_cells,23367
+slot_sp,timed_endpoints,9446
+slot_sp,wire_length_um,1.02053e+06
