@@ -623,7 +623,7 @@ south pins         385.44 to 3603.36 um    372.00 to 3465.60 um    52 pins, same
 east DAC pins      875.70 to 1010.94 um    841.68 to 976.92 um     29 pins, same order and layers
 north AHB pins     3231.84 to 3630.24 um   3074.40 to 3493.92 um   92 pins, same order and layers
 top supply straps  90 VDD and 90 VSS       87 VDD and 87 VSS       TopMetal2, same pitch
-workload power     121.6 mW                see run 26              with four slots
+workload power     121.6 mW                108.9 mW                with four slots at 22.57 mW each
 =================  ======================  ======================  ==================================
 
 Every pin keeps its edge, its layer and its place in the order along the

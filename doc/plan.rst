@@ -1219,18 +1219,21 @@ after a run or a reset) and the CIC decimator's output words, the
 interpolating filter's output, the phase accumulators once at rest, the
 coefficient word, and the settings and coefficient request, which load
 only when their port differs from the register. The function at the ports
-is unchanged. The predicted and measured figures are given below.
+is unchanged. The prediction below takes the SRAM figures from the access
+counts and the tool's weighting above and the flops' and clock tree's
+from the first layout with the gates (run 25); the measurement is the
+clean sign-off's.
 
-===============================  ============  ===============================
-Item                             Release 3.0   Derivative
-===============================  ============  ===============================
-slot SRAMs                       1.41 mW       1.06 mW (run 25)
-slot flops                       14.11 mW      11.00 mW (run 25)
-slot clock tree and gates        4.63 mW       4.95 mW (run 25)
-slot, whole                      25.6 mW       22.1 mW (run 25), goal 23.4 mW
-top's own logic                  19.0 mW       about 19 mW, unchanged logic
-top with four slots              121.6 mW      about 107 mW, goal 113.0 mW
-===============================  ============  ===============================
+===============================  ============  ============  ===============================
+Item                             Release 3.0   Predicted     Derivative, measured (run 26)
+===============================  ============  ============  ===============================
+slot SRAMs                       1.41 mW       1.1 mW        1.06 mW
+slot flops                       14.11 mW      11.0 mW       11.03 mW
+slot clock tree and gates        4.63 mW       5.0 mW        5.29 mW
+slot, whole                      25.6 mW       22.1 mW       22.57 mW, goal 23.4 mW
+top's own logic                  19.0 mW       19 mW         18.7 mW
+top with four slots              121.6 mW      107 mW        108.9 mW, goal 113.0 mW
+===============================  ============  ============  ===============================
 
 13.7 Clock trunk, tree and spares
 ---------------------------------

@@ -78,4 +78,7 @@ Run    Level and commit            Stage        WNS       TNS        Hold      O
 25     slot_sp, trial s4           routed       +0.423    0          +0.066    0         --     0.923        25_sp_layout.rst
 25     dcss_sp, trial t2           global rte   -1.211    --         +0.101    269       --     6.18         25_sp_layout.rst
 25     dcss_sp, trial t4           routed       +0.449    0          +0.073    0         --     6.18         25_sp_layout.rst
+26     slot_sp, c9bb05a            sign-off     +0.426    0          +0.103    0         0      0.923        26_sp_signoff.rst
+26     dcss_sp, c9bb05a            sign-off     +0.428    0          +0.089    0         0      6.18         26_sp_signoff.rst
+26     dcss_sp in context          flat timing  +0.298    0          +0.007    --        --     6.18         26_sp_signoff.rst
 =====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  ============================
