@@ -81,4 +81,6 @@ Run    Level and commit            Stage        WNS       TNS        Hold      O
 26     slot_sp, c9bb05a            sign-off     +0.426    0          +0.103    0         0      0.923        26_sp_signoff.rst
 26     dcss_sp, c9bb05a            sign-off     +0.428    0          +0.089    0         0      6.18         26_sp_signoff.rst
 26     dcss_sp in context          flat timing  +0.298    0          +0.007    --        --     6.18         26_sp_signoff.rst
+27     slot_sp, d740981            release      +0.426    0          +0.103    0         0      0.923        27_release_4_0.rst
+27     dcss_sp, d740981            release      +0.428    0          +0.089    0         0      6.18         27_release_4_0.rst
 =====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  ============================
