@@ -35,6 +35,7 @@ include mk/g150.mk
 include tools/g150_latency.mk
 include mk/g150_pins.mk
 include mk/sp.mk
+include mk/lp.mk
 include tools/sp_bench.mk
 include mk/sp_checks.mk
 include tools/sp_latency.mk
