@@ -38,7 +38,9 @@ include mk/sp.mk
 include mk/lp.mk
 include tools/sp_bench.mk
 include mk/sp_checks.mk
+include mk/lp_checks.mk
 include tools/sp_latency.mk
+include tools/lp_checks.mk
 
 .PHONY: ci signoff own-checks all slot dcss synth-slot place-slot cts-slot grt-slot route-slot eco-slot final-slot \
         synth-dcss place-dcss cts-dcss grt-dcss route-dcss eco-dcss clean
@@ -201,23 +203,37 @@ dcss: eco-dcss
 
 .PHONY: signoff own-checks layout-checks
 
-# Whole sign-off of the newest release, 4.0: the derivative's slot, then
-# the slot's timing views on that run's extraction, which the top's run
-# reads, then the derivative's top, the project's own checks of both
+# Whole sign-off of the newest release, 5.0: the low-power revision's slot,
+# then the slot's timing views on that run's extraction, which the top's
+# run reads, then the revision's top, the project's own checks of both
 # levels with the in-context timing, the hand-off views, the pin check
-# against release 3.0's abstracts (which builds release 3.0's layouts),
-# the pictures and the power table. signoff-r30 signs off release 3.0 as
-# make signoff did before release 4.0, with release 3.0's layout checks
-# that CI ran until then; signoff-r21 signs off release 2.1 (release 2.0's
-# slot and release 2.1's top) with the hashes of release 2.0's rebuilt
-# layouts, signoff-r20 release 2.0 and signoff-r11 release 1.1 (and release
-# 1.0, which it is built on). SIGNOFF_ARGS=--record renews
-# runs/signoff.csv after a change that moves the figures.
+# against release 3.0's layouts (which it builds), the pictures and the
+# power by class against releases 3.0 and 4.0 (whose layouts it builds
+# too). signoff-r40 signs off release 4.0 as make signoff did before
+# release 5.0, with release 4.0's layout checks that CI ran until then;
+# signoff-r30 signs off release 3.0 with its layout checks; signoff-r21
+# signs off release 2.1 (release 2.0's slot and release 2.1's top) with the
+# hashes of release 2.0's rebuilt layouts, signoff-r20 release 2.0 and
+# signoff-r11 release 1.1 (and release 1.0, which it is built on).
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff-r30 signoff-r21 signoff-r20 signoff-r11 own-checks-r11
+.PHONY: signoff-r40 signoff-r30 signoff-r21 signoff-r20 signoff-r11 own-checks-r11
 
-signoff: sp
+signoff: lp lp-lockstep
+	signoff run signoff/slot_lp.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory slot_lp-delivered
+	signoff run signoff/dcss_lp.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory lp-own-checks
+	$(MAKE) --no-print-directory lp-views
+	$(MAKE) --no-print-directory g150
+	$(MAKE) --no-print-directory lp-pins
+	$(MAKE) --no-print-directory lp-pictures
+	$(MAKE) --no-print-directory lp-power-base
+	$(MAKE) --no-print-directory lp-power
+
+signoff-r40: sp
 	signoff run signoff/slot_sp.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory slot_sp-delivered
 	signoff run signoff/dcss_sp.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -227,6 +243,7 @@ signoff: sp
 	$(MAKE) --no-print-directory sp-pins
 	$(MAKE) --no-print-directory sp-pictures
 	$(MAKE) --no-print-directory sp-power
+	$(MAKE) --no-print-directory ci-sp-layout
 
 signoff-r30: g150
 	signoff run signoff/slot_150.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -283,35 +300,37 @@ layout-checks: slot dcss
 # ==========================================================================
 # Continuous integration
 # ==========================================================================
-# The README's test command. Release 4.0: the derivative's function at
-# both levels (lock, design, bench with the slot bench at every R, mutants
-# and coverage), the single-port schedule model and assertion, the
-# derivative's slot to GDS for its abstract with its placement checks and
-# the top through placement, the floorplan, spare and scan checks,
-# equivalence of the slot's final and the top's placed netlist, the early
-# sign-off of both levels and the latency check at both periods. Release
-# 2.1's function checks run beside it, since release 3.0 runs its RTL.
-# Release 3.0's layout checks run in make signoff-r30, release 2.0's
-# placement checks in make signoff-r21, and release 1.1's function checks
-# in the whole sign-off runs of make signoff-r11.
+# The README's test command. Release 5.0: the low-power revision's
+# function at both levels (lock, design, bench with the slot bench at every
+# R and the lockstep bench against release 2.1's slot, mutants and
+# coverage), the lockstep bench seen to fail on a datapath clock stopped
+# too soon, the revision's slot to GDS for its abstract with its placement
+# checks, the clock-gate tree check, and the top through placement, the
+# floorplan, spare and scan checks, equivalence of the slot's final and the
+# top's placed netlist, the early sign-off of both levels and the latency
+# check at both periods. Release 2.1's function checks run beside it, since
+# releases 2.1 and 3.0 run its RTL. Release 4.0's layout checks run in make
+# signoff-r40, release 3.0's in make signoff-r30, release 2.0's placement
+# checks in make signoff-r21, and release 1.1's function checks in the
+# whole sign-off runs of make signoff-r11.
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci-sp ci-sp-function-slot ci-sp-function-top ci-place-sp ci-g150-layout ci-r21-function ci-place-g150 \
+.PHONY: ci-lp ci-lp-function-slot ci-lp-function-top ci-place-lp ci-sp-layout ci-place-sp ci-g150-layout ci-r21-function ci-place-g150 \
         ci-place-r2 ci-r2-placement
 
-# The function checks of release 2.1 and of each level of the derivative
+# The function checks of release 2.1 and of each level of the revision
 # run in the background of the same recipe, not by make -j, whose job
 # slots would reach the flow's own stages; the layout checks run in front.
-CI_JOBS := ci-r21-function ci-sp-function-slot ci-sp-function-top
+CI_JOBS := ci-r21-function ci-lp-function-slot ci-lp-function-top
 
 ci:
 	signoff lock
-	$(MAKE) --no-print-directory r2-src r21-src sp-src
+	$(MAKE) --no-print-directory r2-src r21-src lp-src lp-lockstep
 	mkdir -p $(CI_OUT)
 	for job in $(CI_JOBS); do \
 	  { $(MAKE) --no-print-directory $$job > $(CI_OUT)/$$job.log 2>&1; echo $$? > $(CI_OUT)/$$job.status; } & \
 	done; \
-	$(MAKE) --no-print-directory ci-sp; status=$$?; wait; \
+	$(MAKE) --no-print-directory ci-lp; status=$$?; wait; \
 	for job in $(CI_JOBS); do \
 	  cat $(CI_OUT)/$$job.log; echo "$$job: exit $$(cat $(CI_OUT)/$$job.status)"; \
 	  test "$$(cat $(CI_OUT)/$$job.status)" = 0 || status=1; \
@@ -322,15 +341,47 @@ ci-r21-function:
 	signoff run signoff/slot_r2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot_r2
 	signoff run signoff/dcss_r21.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss_r21
 
-ci-sp-function-slot:
-	signoff run signoff/slot_sp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot_sp
+ci-lp-function-slot:
+	signoff run signoff/slot_lp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot_lp
 
-ci-sp-function-top:
-	signoff run signoff/dcss_sp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss_sp
+ci-lp-function-top:
+	signoff run signoff/dcss_lp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss_lp
 
 # The top's early run reads the slot's stage views, since CI makes no
 # sign-off run of the slot whose extraction the delivered views need.
-ci-sp:
+ci-lp:
+	$(MAKE) --no-print-directory lp-slot-bench lp-lockstep-fail
+	$(MAKE) --no-print-directory ci-place-lp
+	$(MAKE) --no-print-directory slot_lp place-dcss_lp
+	$(MAKE) --no-print-directory lp-floorplan lp-gate-tree lp-gate-tree-fail
+	$(MAKE) --no-print-directory spares-check LEVEL=slot SPARE_BUILD=slot_lp DEF=$(BUILD)/slot_lp/results/3_place.def
+	$(MAKE) --no-print-directory spares-check LEVEL=dcss SPARE_BUILD=dcss_lp SPARE_SLOT_LEF=$(LP_SLOT_LEF) \
+	  DEF=$(BUILD)/dcss_lp/results/3_place.def
+	$(MAKE) --no-print-directory equiv-slot_lp LP_EQUIV_STAGE=6_final.odb
+	$(MAKE) --no-print-directory equiv-dcss_lp LP_EQUIV_STAGE=3_place.odb
+	signoff run signoff/slot_lp.toml --early $(BUILD)/slot_lp/results/3_place.def -j $(THREADS) --out $(CI_OUT)/slot_lp.early
+	signoff run signoff/dcss_lp.toml --early $(BUILD)/dcss_lp/results/3_place.def -D slot_views=$(LP_SLOT_RESULTS) \
+	  -j $(THREADS) --out $(CI_OUT)/dcss_lp.early
+	$(MAKE) --no-print-directory check-scan-slot_lp check-scan-dcss_lp
+	$(MAKE) --no-print-directory lp-scan-sim
+	$(MAKE) --no-print-directory lp-xprop LP_XPROP_NETS="$(BUILD)/slot_lp/synth/slot_lp.v $(BUILD)/dcss_lp/synth/dcss_lp.v"
+	$(MAKE) --no-print-directory lp-latency
+
+# The revision's slot through global placement, then its constraints,
+# macros and supply pins in each mode
+ci-place-lp: synth-slot_lp $(BUILD)/slot_lp/layout.sdc
+	$(call stage,$(slot_lp_FLOORPLAN_STAMP),$(slot_lp_FLOORPLAN_INPUTS),do-floorplan-slot_lp)
+	$(call layout,slot_lp,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(MAKE) --no-print-directory check-placed-slot_lp CHECK_STAGE=3_3_place_gp
+
+# Release 4.0's layout checks, which CI ran until release 5.0, for make
+# signoff-r40: the derivative's function at both levels, its schedule model
+# and single-port assertion, its slot through global placement, the
+# floorplan, spare, scan and equivalence checks on the placed layouts, the
+# early sign-off of both levels and the latency check.
+ci-sp-layout:
+	signoff run signoff/slot_sp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot_sp
+	signoff run signoff/dcss_sp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss_sp
 	$(MAKE) --no-print-directory sp-schedule sp-slot-bench SP_BENCH_RTL=$(SP_SRC)/rtl
 	$(MAKE) --no-print-directory sp-assert sp-assert-fail
 	$(MAKE) --no-print-directory ci-place-sp
