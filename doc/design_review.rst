@@ -321,3 +321,43 @@ I5     With CIC order 6 a sample arrives in the      minor     The derivative su
        cycle before the frame that first reads it,             specification's order is 3                      not supported
        and no write can precede that read
 =====  ============================================  ========  ==============================================  ================================================
+
+9 Before release 5.0
+====================
+
+Release 5.0, the low-power revision of the 150 MHz grade, clocks the
+slot's registers through clock gates to cut the workload's power by a
+sixth at both levels. Its plan was read for faults, and the findings are
+listed below with the run or test that covers each.
+
+=====  ============================================  ========  ==============================================  ================================================
+Id     Failing case                                  Severity  Fix                                             Covered by
+=====  ============================================  ========  ==============================================  ================================================
+J1     A registered gate enable would load its       serious   Every enable is combinational on registers or   the lockstep bench against release 2.1's slot
+       register a cycle late: a registered                     ports: the settings and request gates compare   (``make lp-lockstep-sim``, every gated register
+       compare of ``cfg_down_freq`` would step                 the port with the register, the input gate      compared in every cycle, three seeds); the slot
+       the NCO once more by the old step, and a                reads ``cfg_enable``; the datapath's enable is  bench's one-bit changes of every setting and
+       one-cycle coefficient request would be                  the run flag ``starting`` or a count that it    request bit; the enables' slack at the slow
+       lost                                                    loads (plan 14.3)                               corner (``make lp-gate-enables``, worst
+                                                                                                               +1.008 ns)
+J2     The derivative's tree was misread: its        serious   The breakdown is taken again from release       the power tables of plan 14.1 and 14.7 (run 28);
+       gates saved 3.4 mW of flops, so porting                 3.0's and release 4.0's rebuilt layouts by      sign-off's power figure of each level against its
+       them alone predicts 21.6 mW, above the                  class and unit; one more measure stops the      goal of 21.0 and 103.0 mW
+       goal of 21.0 mW                                         datapath's registers with the slot (plan 14.2)
+J3     The core trunk holds almost no power but      moderate  The trunk is not cut; the top's DAC hold is     the in-context timing (``make lp-incontext``),
+       sets the DAC registers' arrival and so the              reported in context against 0.05 ns (plan       DAC hold at the fast corner
+       DAC hold in context                                     14.8)
+J4     A gate driving more than 8 registers          serious   Each gate drives its registers through buffers  ``make lp-gate-tree`` (fanout at most 8 on every
+       breaks the kit's fanout bound on clock                  of at most 8 loads; one gate serves at most 64  net below a gate; fails with a bound of one
+       nets, which sign-off checks                             registers (plan 14.5)                           level, ``make lp-gate-tree-fail``); sign-off's
+                                                                                                               electrical check
+J5     The placed slot is at the floorplan check's   moderate  The gates and their compares are paid for by    the floorplan check at placement (56.9% without
+       57% bound, and the gates add area                       the enable multiplexers that gated registers    spares, run 28)
+                                                               no longer need; the synthesis shows +1,169
+                                                               um2 (plan 14.6)
+J6     A datapath register gated shut before it      serious   The datapath's clock stays on for SETTLE = 15   the lockstep bench (fails with SETTLE = 3,
+       reaches rest would start the next run from              cycles after a run, a coefficient read or a     ``make lp-lockstep-fail``); the latency check at
+       a stale value                                           reset; the bench shows 6 to be enough (plan     both periods
+                                                               14.2)
+=====  ============================================  ========  ==============================================  ================================================
+

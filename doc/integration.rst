@@ -639,7 +639,47 @@ Release            Views                       Built by
 =================  ==========================  ===================================
 2.1, 133 MHz       ``build/views_r21``         ``make signoff-r21``
 3.0, 150 MHz       ``build/views_g150``        ``make signoff-r30``
-4.0, single-port   ``build/views_sp``, the     ``make signoff``
+4.0, single-port   ``build/views_sp``, the     ``make signoff-r40``
 derivative         manifest's first line
                    names the derivative
 =================  ==========================  ===================================
+
+14 The low-power revision
+=========================
+
+Release 5.0 is the low-power revision of the 150 MHz grade: release 3.0's
+levels, outlines, macros, pins, clocks, budgets, registers and function,
+with the slot's registers clocked through clock gates (specification,
+section 14). It is a drop-in for release 3.0: the same outline and pins
+(``make lp-pins`` compares every pin's name, direction, use, layer, shape
+and place with release 3.0's), the same timing views' ports and arcs, and
+lower power. Software sees no change; a slot's registers and their reset
+values, the latency table and the output words are release 2.1's, bit for
+bit (latency check and lockstep bench, verification plan 4.8).
+
+The views of each release are kept apart as below; the GDS, LEF,
+netlists, Liberty, SPEF and SDC of the revision must not be mixed with
+those of release 3.0, whose slot holds no clock gates and whose power
+figures differ.
+
+=================  ==========================  ===================================
+Release            Views                       Built by
+=================  ==========================  ===================================
+3.0, 150 MHz       ``build/views_g150``        ``make signoff-r30``
+4.0, single-port   ``build/views_sp``          ``make signoff-r40``
+5.0, low-power     ``build/views_lp``, the     ``make signoff``
+revision           manifest's first line
+                   names the revision
+=================  ==========================  ===================================
+
+15 Pins moved in the low-power revision
+=======================================
+
+Release 5.0 keeps every pin of release 3.0's abstracts, and ``make
+lp-pins`` allows only the pins in the table below to differ.
+
+=========  ========================  ==================================================
+Level      Pin                       Reason
+=========  ========================  ==================================================
+none                                 no pin moved
+=========  ========================  ==================================================

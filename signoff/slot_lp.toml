@@ -71,10 +71,11 @@ top      = "slot_rate_tb"
 files    = ["tests/sp/slot_rate_tb.sv"]
 plusargs = ["+part=1", "+part=2"]
 
-# The slot beside release 2.1's, cycle by cycle, with every register that
-# the datapath's gates hold compared too: a gate that closes while its
-# register would still change fails it. make lp-lockstep writes the
-# reference's sources.
+# The slot beside release 2.1's, cycle by cycle, with every output
+# compared; make lp-lockstep writes the reference's sources. Its second top,
+# tests/lp/lockstep_inner.sv, which compares the gated registers too, reads
+# the slot's inner names, which a mutant build lacks, so that part runs as
+# a project check (make lp-lockstep-sim).
 [[extra_bench]]
 top   = "lockstep_tb"
 files = ["build/lp/lockstep/ref/round_saturate.sv", "build/lp/lockstep/ref/nco.sv",

@@ -4,13 +4,11 @@
 // Both slots take the same ports in every cycle: runs that start and stop
 // at random, random words and markers, rate and frequency changes,
 // coefficient reads and writes while the slot is disabled, and resets in
-// traffic. Every output must be equal in every cycle, and so must every
-// register whose clock the revision gates with the datapath (and the phase,
-// settings, request and coefficient word, whose gates load them whenever
-// release 2.1's register would change). The input registers are compared
-// while the slot is enabled, the only cycles in which a run can read them.
-// The reference's modules carry the suffix _r21 (make lp-lockstep).
-// A failure prints the cycle and the register and ends with $fatal.
+// traffic. Every output must be equal in every cycle. With
+// tests/lp/lockstep_inner.sv as a second top, every register that the
+// revision's gates hold is compared too. The reference's modules carry the
+// suffix _r21 (make lp-lockstep). A failure prints the cycle and the port
+// or register and ends with $fatal; a pass ends with BENCH PASS.
 
 `timescale 1ns / 1ps
 
@@ -62,46 +60,16 @@ module lockstep_tb;
   int compared = 0;
   int runs = 0;
 
-  `define SAME(NAME) \
-    if (dut.NAME !== ref_slot.NAME) begin \
-      $display("LOCKSTEP FAIL: cycle %0d, %s: %h against release 2.1's %h", cycle, `"NAME`", dut.NAME, ref_slot.NAME); \
+  `define SAME_PORT(NAME) \
+    if (NAME !== ref_``NAME) begin \
+      $display("LOCKSTEP FAIL: cycle %0d, %s: %h against release 2.1's %h", cycle, `"NAME`", NAME, ref_``NAME); \
       $fatal(1); \
     end \
     compared++;
 
   task automatic compare();
-    `SAME(out_i) `SAME(out_q) `SAME(coef_ack) `SAME(coef_rdata) `SAME(stat_running) `SAME(stat_clip)
-    if (dut.enabled === 1'b1) begin
-      `SAME(in_i_reg) `SAME(in_q_reg)
-    end
-    `SAME(x_i) `SAME(x_q) `SAME(down_freq) `SAME(up_freq) `SAME(coef_write_reg) `SAME(coef_address)
-    `SAME(coef_write_data) `SAME(coef_word)
-    `SAME(u_down_nco.phase) `SAME(u_down_nco.sine) `SAME(u_down_nco.cosine)
-    `SAME(u_up_nco.phase) `SAME(u_up_nco.sine) `SAME(u_up_nco.cosine)
-    `SAME(u_down_mixer.product_ic) `SAME(u_down_mixer.product_qs) `SAME(u_down_mixer.product_qc)
-    `SAME(u_down_mixer.product_is) `SAME(u_down_mixer.out_i) `SAME(u_down_mixer.out_q) `SAME(u_down_mixer.clip)
-    `SAME(u_up_mixer.product_ic) `SAME(u_up_mixer.product_qs) `SAME(u_up_mixer.product_qc)
-    `SAME(u_up_mixer.product_is) `SAME(u_up_mixer.out_i) `SAME(u_up_mixer.out_q) `SAME(u_up_mixer.clip)
-    `SAME(u_cic_decimator.gen_channel[0].gen_integrator[1].total)
-    `SAME(u_cic_decimator.gen_channel[0].gen_integrator[2].total)
-    `SAME(u_cic_decimator.gen_channel[0].gen_integrator[3].total)
-    `SAME(u_cic_decimator.gen_channel[1].gen_integrator[1].total)
-    `SAME(u_cic_decimator.gen_channel[1].gen_integrator[2].total)
-    `SAME(u_cic_decimator.gen_channel[1].gen_integrator[3].total)
-    `SAME(u_cic_decimator.gen_channel[0].gen_comb[4].previous)
-    `SAME(u_cic_decimator.gen_channel[1].gen_comb[6].previous)
-    `SAME(u_fir_decimator.sample_i) `SAME(u_fir_decimator.sample_q)
-    `SAME(u_fir_decimator.product_i) `SAME(u_fir_decimator.product_q)
-    `SAME(u_fir_decimator.total_i) `SAME(u_fir_decimator.total_q)
-    `SAME(u_fir_interpolator.tap_pipe[0]) `SAME(u_fir_interpolator.tap_pipe[3])
-    `SAME(u_fir_interpolator.sample_i) `SAME(u_fir_interpolator.sample_q)
-    `SAME(u_fir_interpolator.product_i) `SAME(u_fir_interpolator.product_q)
-    `SAME(u_fir_interpolator.total_i) `SAME(u_fir_interpolator.total_q)
-    `SAME(u_cic_interpolator.gen_channel[0].gen_integrator[1].total)
-    `SAME(u_cic_interpolator.gen_channel[0].gen_integrator[3].total)
-    `SAME(u_cic_interpolator.gen_channel[1].gen_integrator[2].total)
-    `SAME(u_cic_interpolator.gen_channel[1].gen_comb[1].previous)
-    `SAME(u_cic_interpolator.out_i) `SAME(u_cic_interpolator.out_q)
+    `SAME_PORT(out_i) `SAME_PORT(out_q) `SAME_PORT(coef_ack) `SAME_PORT(coef_rdata) `SAME_PORT(running)
+    `SAME_PORT(clip)
   endtask
 
   // ========================================================================
@@ -172,6 +140,7 @@ module lockstep_tb;
       end
     end
     $display("LOCKSTEP PASS: %0d cycles, %0d runs, %0d comparisons, seed %0d", cycle, runs, compared, first_seed);
+    $display("BENCH PASS");
     $finish;
   end
 
