@@ -74,15 +74,16 @@ define lp_lockstep_list
 	  for unit in dcss_tables_pkg round_saturate nco complex_mixer cic_decimator fir_decimator fir_interpolator \
 	              cic_interpolator sram_2p_256x32 sram_1p_256x32 clock_gate slot; do echo $(2)/$$unit.sv; done; \
 	  for unit in $(LP_REF_UNITS); do echo $(LP_LOCKSTEP)/ref/$$unit.sv; done; \
-	  echo tests/lp/lockstep_tb.sv; } > $(1)
+	  echo tests/lp/lockstep_tb.sv; echo tests/lp/lockstep_inner.sv; } > $(1)
 endef
 
 lp-lockstep-sim: lp-lockstep
 	$(call lp_lockstep_list,$(LP_LOCKSTEP_LIST),$(LP_SRC)/rtl)
 	for seed in 1 2 3; do \
-	  $(SIM_TOOL) sim -f $(LP_LOCKSTEP_LIST) --top lockstep_tb +seed=$$seed < /dev/null > $(LP_LOCKSTEP)/seed$$seed.log 2>&1; \
-	  status=$$?; tail -1 $(LP_LOCKSTEP)/seed$$seed.log; \
-	  test $$status -eq 0 && tail -1 $(LP_LOCKSTEP)/seed$$seed.log | grep -q '^LOCKSTEP PASS' || exit 1; \
+	  $(SIM_TOOL) sim -f $(LP_LOCKSTEP_LIST) --top lockstep_tb --top lockstep_inner +seed=$$seed < /dev/null > $(LP_LOCKSTEP)/seed$$seed.log 2>&1; \
+	  status=$$?; grep '^LOCKSTEP' $(LP_LOCKSTEP)/seed$$seed.log; \
+	  test $$status -eq 0 && tail -1 $(LP_LOCKSTEP)/seed$$seed.log | grep -q '^BENCH PASS' && \
+	    grep -q '^LOCKSTEP PASS' $(LP_LOCKSTEP)/seed$$seed.log || exit 1; \
 	done
 
 lp-lockstep-fail: lp-lockstep
@@ -92,7 +93,7 @@ lp-lockstep-fail: lp-lockstep
 	  $(LP_LOCKSTEP)/spoiled/slot.sv
 	grep -q 'SETTLE             = $(LP_LOCKSTEP_SPOIL);' $(LP_LOCKSTEP)/spoiled/slot.sv
 	$(call lp_lockstep_list,$(LP_LOCKSTEP)/spoiled.f,$(LP_LOCKSTEP)/spoiled)
-	$(SIM_TOOL) sim -f $(LP_LOCKSTEP)/spoiled.f --top lockstep_tb +seed=1 < /dev/null > $(LP_LOCKSTEP)/spoiled.log 2>&1; \
+	$(SIM_TOOL) sim -f $(LP_LOCKSTEP)/spoiled.f --top lockstep_tb --top lockstep_inner +seed=1 < /dev/null > $(LP_LOCKSTEP)/spoiled.log 2>&1; \
 	  status=$$?; grep -m1 'LOCKSTEP' $(LP_LOCKSTEP)/spoiled.log; echo "datapath clock stopped too soon: exit $$status"; \
 	  test $$status -ne 0 && grep -q '^LOCKSTEP FAIL' $(LP_LOCKSTEP)/spoiled.log
 
