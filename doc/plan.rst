@@ -1254,3 +1254,201 @@ which the trunk hangs on that side's tap. With no sink far from its tap,
 the tree repeats at the trunk's 450 um, the only distance that the
 builder keeps; 100, 200 and 300 um only add levels (run 25). Spares
 follow section 8.4 with the same rules on the new outlines.
+
+14 The low-power revision (release 5.0)
+=======================================
+
+The revision is release 3.0, the 150 MHz grade with its two-port state
+memories, with the slot's registers clocked through clock gates, so that
+the workload's power falls from 25.6 to at most 21.0 mW a slot and from
+121.6 to at most 103.0 mW at the top. The function is release 2.1's bit for
+bit, every target of sections 1 to 12 holds, and release 3.0's outlines,
+macro places, pins, clocks, budgets and names stay. Its RTL is release
+2.1's with ``eco/lp/rtl.patch`` after it; it has none of the derivative's
+single-port schedule.
+
+14.1 Where the power goes
+-------------------------
+
+The figures below are sign-off's power estimates from the kit's typical
+views over the workload on slot 0 at R = 2, taken by power-only sign-off
+runs on release 3.0's and release 4.0's layouts rebuilt from their commits
+(``make lp-power-base``, run 28; both rebuilt final DEFs are byte-identical
+to runs 23 and 26, and the whole figures equal theirs). Classes are by
+cell: flops, clock gates and the tree's buffers, the SRAMs, and all other
+cells with the repairs. Synthesis leaves combinational cells without their
+unit's name, so the units are given for flops and gates alone
+(``scripts/power_breakdown.py``).
+
+============================  ============  ============
+Slot, class                   Release 3.0   Release 4.0
+============================  ============  ============
+SRAMs                         1.409 mW      1.056 mW
+flops                         14.157 mW     11.059 mW
+clock tree and gates          4.570 mW      5.241 mW
+logic, buffers, inverters     5.513 mW      5.211 mW
+whole slot                    25.649 mW     22.567 mW
+============================  ============  ============
+
+====================================  ============  ============
+Slot, flops by unit                   Release 3.0   Release 4.0
+====================================  ============  ============
+slot's own (inputs, settings, x)      1.683 mW      0.912 mW
+``u_down_nco``                        0.472 mW      0.364 mW
+``u_down_mixer``                      1.038 mW      1.038 mW
+``u_cic_decimator``                   2.931 mW      1.680 mW
+``u_fir_decimator``                   1.463 mW      1.752 mW
+``u_fir_interpolator``                2.176 mW      2.072 mW
+``u_cic_interpolator``                2.677 mW      1.671 mW
+``u_up_nco``                          0.470 mW      0.352 mW
+``u_up_mixer``                        1.211 mW      1.204 mW
+====================================  ============  ============
+
+The top's own logic (slots not counted) took 18.971 mW in release 3.0:
+flops 10.970 mW (lane buffers 5.58, stacking adder 1.87, lane aligner
+1.35, input crossbar 0.87, AHB registers 0.88 mW), clock tree and gates
+4.409 mW, logic 3.592 mW. Release 4.0's was 18.666 mW.
+
+Slot 0 runs about 30% of the workload (the duty of ``u_coef``'s enable is
+0.304). The derivative's gates took the occasional registers' clock away
+(flops 14.16 to 11.06 mW), but every register that loads in each cycle of
+a run, the mixers, NCO words, CIC integrators and the filters'
+multiply-accumulate, still clocked while the slot was stopped: those
+units' flops kept 6.5 mW of release 4.0's 11.1 mW.
+
+14.2 The measure beyond the derivative's gates
+----------------------------------------------
+
+Porting the derivative's gates alone (its trial s1 to s2: flops -3.45,
+tree -0.34, logic -0.30 mW) gives about 21.6 mW, 0.6 mW above the goal.
+The revision therefore also stops the datapath's clock with the slot.
+Outside a run the run flags are low, no state word is read, ``x`` is zero
+and the NCOs rest at phase zero, so within a few cycles every datapath
+register holds what it loads. A run starts afresh from the first marked
+word after ``cfg_enable`` rises, and the slot outputs zero while it is low
+(interface specification, section 5.2), so nothing that a stopped slot
+holds is read again. The datapath's gates open on ``active``:
+
+* in each cycle of ``starting`` (a run, and the cycle of its start),
+* for SETTLE = 15 cycles after it, after each read of the coefficient
+  memory (whose word feeds the interpolating filter's tap delay, which may
+  be read while the slot is disabled) and after reset, from a four-bit
+  count ``settle``,
+* and while ``rst_n`` is low.
+
+The input registers clock while ``cfg_enable`` is high: a run starts only
+in a cycle after one in which it was high, and only then are they read.
+The lockstep bench (verification plan 4.8) compares every gated register
+with release 2.1's in every cycle and fails with SETTLE of 5 or less; 15
+leaves a margin of 9 cycles.
+
+The prediction below is the breakdown's arithmetic; it was written down
+after the first layout of the revision had been measured (run 28), not
+before it as the plan asked. The datapath's flops of release 4.0 (6.5 mW)
+mostly draw clock-pin power, which stops for the 70% of the workload in
+which the slot is stopped; the buffers below their gates stop with them.
+
+============================  ============  ============================  =====================
+Slot, class                   Release 3.0   Predicted (measure)           Measured (run 28)
+============================  ============  ============================  =====================
+SRAMs                         1.41 mW       1.41 mW (none)                1.373 mW
+flops                         14.16 mW      10.7 (gates) - 3.2            6.516 mW
+                                            (datapath) = 7.5 mW
+clock tree and gates          4.57 mW       4.2 (gates) - 0.4             3.799 mW
+                                            (datapath) = 3.8 mW
+logic                         5.51 mW       5.2 mW (gates)                5.109 mW
+whole slot                    25.65 mW      17.9 mW                       16.80 mW, goal 21.0
+============================  ============  ============================  =====================
+
+The measure beyond the port of the gates saved about 4.8 mW against the
+21.6 mW of the port alone: the flops of the datapath's units fell by half
+(``u_down_mixer`` 1.04 to 0.51 mW, ``u_up_mixer`` 1.21 to 0.63,
+``u_fir_interpolator`` 2.18 to 1.14, ``u_fir_decimator`` 1.46 to 0.83,
+``u_cic_decimator`` 2.93 to 1.12, ``u_cic_interpolator`` 2.68 to 1.01,
+each NCO 0.47 to 0.24 mW).
+
+14.3 Gates and their enables
+----------------------------
+
+The slot has 57 ``sg13g2_slgcp_1`` gates, each held open in shift by
+``scan_en`` on its test enable, each serving at most 64 registers. Every
+enable is combinational on registers or ports, so that no register loads
+a cycle later than release 3.0's (design review, J1).
+
+=====================================  =====  =====================================================
+Gates                                  Count  Enable
+=====================================  =====  =====================================================
+CIC combs, previous and difference     24     the comb's valid; previous also in the first idle
+                                              cycle after a run or a reset (``idle_cleared``)
+CIC decimator's output words           1      ``comb_valid[ORDER]``
+interpolating filter's output          1      ``last_pipe[4]``
+NCO phase accumulators                 2      advance, a phase not at zero, or reset
+coefficient word                       1      ``coef_read_pending``
+settings, coefficient request          2      port differs from register, or reset
+input registers                        1      ``cfg_enable`` or reset
+datapath: ``x``, NCO words, mixers'    25     ``active`` (section 14.2)
+products and outputs, CIC
+integrators, CIC interpolator's
+output, filters' samples, products,
+totals and tap delay
+=====================================  =====  =====================================================
+
+Each gate's clock leads its registers by the gate-to-register insertion,
+so every enable's slack is read at the slow corner on the final slot's
+extraction (``make lp-gate-enables``): the worst is +1.008 ns
+(``u_request_gate``, whose compare sits by the ports within the ``cfg_``
+input budget), then ``u_x_gate`` +1.017 ns; none is below +1.0 ns, against
+the goal of +0.20 ns, so no register stays ungated for timing.
+
+The scan chains keep release 3.0's domains and the bound of 1,000 flops
+and grow by the gating's six new flops (two ``idle_cleared`` and the
+four-bit ``settle``): 489, 489, 489 and 486 flops against release 3.0's
+487, 487, 487 and 486 (1,953 against 1,947).
+
+14.4 Area and floorplan
+-----------------------
+
+The slot keeps release 3.0's outline, which the floorplan check's window
+of 52% +- 5% binds at placement. The gates (57 cells, about 1,760 um2)
+and the settings and request compares (about 1,900 um2) are paid in part
+by the enable multiplexers that gated registers no longer need. The
+revision's synthesis has 295,090 um2 of cells against release 3.0's
+293,921 um2 (+1,169 um2); release 3.0 placed 16.4% more cell area than it
+synthesized, so the revision was predicted at 56.8% + 1,169 x 1.164 /
+1,025,753 = 56.9% placed, against release 3.0's 56.8% on the same check
+(run 28). The placed slot reads 56.9% without its spares (run 28), inside
+the window.
+
+14.5 Clock trees
+----------------
+
+The slot's tree is the tree builder's, with release 3.0's settings, and
+the gates placed by the placer among their registers (at most 63 um from
+their registers' centre). Below each gate the builder put one buffer and
+then one to three more levels of buffers of at most 8 loads (``make
+lp-gate-tree``: fanout at most 8 on every net below a gate, 2 to 4 levels).
+The tree builder's report:
+
+.. code-block:: text
+
+   [INFO CTS-0010]  Clock net "core_clk" has 1994 sinks.
+   [INFO CTS-0018]     Created 568 clock buffers.
+   [INFO CTS-0016]     Fanout distribution for the current clock = 1:7, 2:45, 3:46, 4:28, 5:18, 6:21, 7:33, 8:150..
+   [INFO CTS-0102]  Path depth 13 - 15
+   [INFO CTS-0901]  Latency 1979.4 - 2068.3 ps, skew 88.9 ps, largest slew at a register 100.4 ps, wire 56800 um
+
+A trial (t2, run 28) built the tree the plan asked for: before the tree, a
+hook split each gate's registers into clusters of at most 8, gave each a
+buffer at its centre driven by the gate and moved the gate to the centre of
+its buffers (one level, 251 buffers below 57 gates), and the builder built
+the core clock's own net down to the gates (``-clk_nets {core_clk}``; without
+it the builder copied 199 of the new buffers and hung them six levels
+deep). The builder then takes each gate as a sink and cannot see the gate
+and buffer below it, so the gated registers came out about 0.17 ns after
+the rest: skew 0.706 against 0.542 ns and setup +0.197 against +0.290 ns at
+the tree, with the top's skew limit of 0.8 ns across partitions and top
+nearly spent. The released tree is therefore the builder's (t1); its tree
+and gates take 3.80 mW against the 4.3 mW planned and release 3.0's
+4.57 mW, with 568 tree buffers against release 3.0's 438 (t2 had 509),
+the gates splitting the tree into 57 more branches. The one-level tree
+stays open (README).

@@ -525,6 +525,54 @@ case adds one register inside the derivative's slot
 testbench passes all 24 runs, and the check reports every run one cycle
 late at both periods.
 
+
+4.8 Release 5.0
+---------------
+
+Release 5.0, the low-power revision, gates the clock of every slot
+register that loads only with a sample, a valid word or a changed input,
+and of the datapath's registers outside a run. The function at the ports
+must stay release 2.1's, and a register behind a gate must hold what
+release 2.1's holds whenever it is read. Four checks cover that:
+
+=====================================  ==========================================================
+Check                                  Holds
+=====================================  ==========================================================
+locked bench, 12 runs at 6.667 ns      the revision's RTL (sign-off's bench check) and both final
+and at 7.5 ns                          netlists (gatesim)
+latency check, ``make lp-latency``     release 2.1's RTL and the revision's through the locked
+                                       bench at both periods, 12 runs each: every latency line,
+                                       section line 0 cycle and first DAC output equal; fails on
+                                       one register more in the slot (``make lp-latency-fail``,
+                                       every run one cycle late while the bench passes)
+slot bench, ``make lp-slot-bench``     release 4.0's slot bench (``tests/sp/slot_rate_tb.sv``)
+                                       on the revision's slot: every R from 2 to 16, stops,
+                                       restarts, R changes, resets in traffic and one-bit
+                                       changes of every setting and request bit, against the
+                                       model; joined to ``slot_lp.toml``
+lockstep bench,                        the revision's slot beside release 2.1's
+``make lp-lockstep-sim``               (``tests/lp/lockstep_tb.sv``, the reference's modules
+                                       renamed by ``make lp-lockstep``), 400,000 cycles for each
+                                       of three seeds: runs of 50 to 3,000 cycles, stops of 1 to
+                                       600, markers at random offsets, rate and step changes,
+                                       coefficient reads and writes while disabled and resets in
+                                       traffic. Every port in every cycle, and with
+                                       ``tests/lp/lockstep_inner.sv`` as a second top every gated
+                                       register (the input registers while the slot is enabled,
+                                       the only cycles in which they are read); fails with the
+                                       datapath's clock kept for 3 cycles (``make
+                                       lp-lockstep-fail``; 5 or fewer fail, 6 or more pass)
+=====================================  ==========================================================
+
+The port part of the lockstep bench joins ``slot_lp.toml`` as an extra
+bench, so that sign-off's mutants run it; its inner part reads names that a
+mutant build of the slot lacks and runs as a project check. Four-state
+start-up (``make lp-xprop``) runs the revision's netlists, with the gates
+opened in reset by their enables. Sign-off's rtl check of the slot proves
+most compare points and notes that 321 of 6,696 (``u_down_mixer``'s product
+and clip registers among them) rest on 20,000 random cycles, not on a full
+proof.
+
 5 Own checks
 ============
 

@@ -109,7 +109,8 @@ endef
 $(eval $(call lp_stages,slot_lp,slot))
 $(eval $(call lp_stages,dcss_lp,dcss))
 
-dcss_lp_FLOORPLAN_EXTRA = $(BUILD)/slot_lp/stamps/views
+# The top's tree takes the derivative's gate-copy hook (flow/dcss_lp).
+dcss_lp_FLOORPLAN_EXTRA = $(BUILD)/slot_lp/stamps/views flow/sp/dcss_clock_gates.tcl
 place-dcss_lp: slot_lp
 
 final-slot_lp: eco-slot_lp

@@ -39,17 +39,30 @@ check-scan-slot_lp check-placed-slot_lp: CHECK_LIBS = $(STD_SLOW_LIB) $(slot_MAC
 # ==========================================================================
 # Equivalence
 # ==========================================================================
-# Both final netlists against the revision's RTL, from any power-up state;
-# the top keeps its slots as black boxes.
+# Both final netlists against the revision's RTL; the top keeps its slots
+# as black boxes. The top is compared from any power-up state, as every
+# release's, unless the tree hook copied a clock gate for its far registers
+# (its log names each copy): the copy's latch may power up in a state that
+# the RTL's one gate lacks, and the top is then compared from its resets,
+# held four cycles, as the derivative's.
 LP_EQUIV_STAGE ?= 6_final.odb
+LP_EQUIV_TOP_ENV = $(EQUIV_ENV) EQUIV_RTL="$(LP_RTL)" EQUIV_RESETS="$(SP_EQUIV_RESETS)" \
+                   EQUIV_CLOCKS="core_clk lane0_clk lane1_clk lane2_clk lane3_clk hclk" EQUIV_BLACKBOXES="$(dcss_BLACKBOXES)"
+LP_TREE_LOG     := $(BUILD)/dcss_lp/logs/4_1_cts.log
 
 equiv-slot_lp: lp-src
 	$(MAKE) --no-print-directory equiv-slot RTL="$(LP_RTL)" VERIFY=$(LP_VERIFY) \
 	  EQUIV_SOURCE_slot=$(BUILD)/slot_lp/results/$(LP_EQUIV_STAGE)
 
+# A placed top has no tree yet, and so no copy.
 equiv-dcss_lp: lp-src
-	$(MAKE) --no-print-directory equiv-dcss RTL="$(LP_RTL)" VERIFY=$(LP_VERIFY) \
-	  EQUIV_SOURCE_dcss=$(BUILD)/dcss_lp/results/$(LP_EQUIV_STAGE)
+	$(if $(filter 3_place.odb,$(LP_EQUIV_STAGE)),,test -s $(LP_TREE_LOG))
+	if [ "$(LP_EQUIV_STAGE)" != 3_place.odb ] && grep -q 'go to a copy' $(LP_TREE_LOG); then \
+	  grep 'go to a copy' $(LP_TREE_LOG); \
+	  $(LP_EQUIV_TOP_ENV) tools/equiv_reset.sh dcss $(BUILD)/dcss_lp/results/$(LP_EQUIV_STAGE) $(LP_VERIFY)/dcss/equiv; \
+	else \
+	  $(LP_EQUIV_TOP_ENV) tools/equiv.sh dcss $(BUILD)/dcss_lp/results/$(LP_EQUIV_STAGE) $(LP_VERIFY)/dcss/equiv; \
+	fi
 
 # ==========================================================================
 # Metal5 over the spine-side SRAMs
