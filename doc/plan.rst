@@ -1452,3 +1452,69 @@ and gates take 3.80 mW against the 4.3 mW planned and release 3.0's
 4.57 mW, with 568 tree buffers against release 3.0's 438 (t2 had 509),
 the gates splitting the tree into 57 more branches. The one-level tree
 stays open (README).
+
+The top's tree is release 3.0's with the derivative's pre-tree hook
+(section 13.7). With release 3.0's settings alone (trial t1, run 28) the
+register file's and register bridge's clock gates again sat far from some
+of their registers (CTS-0927: a gate 1781 ps before its last register),
+the taps were balanced at 3.04 to 3.11 ns with 4 delay cells against
+release 3.0's 2.61 ns, and in context the core clock skew rose to 0.67 ns
+and the DAC hold fell to +0.045 ns. With the hook, five gates got a copy
+for the registers on the spine's far side (``u_frame_len_gate``, the
+up- and down-step gates of slots 0 and 2 and the bridge's
+``u_coef_gate``), and the tree repeats at the trunk's 450 um (trial t2):
+the taps reach the top's registers at 2.90 ns and the slots' at 3.22 ns
+(slow corner, in context). Since the copies exist, the top's equivalence
+is proved from its resets, held four cycles, as section 13.7 allows.
+
+14.6 The top
+------------
+
+The top's own logic took 18.97 mW in release 3.0, 7.5 of it in the four
+lane buffers and the stacking adder, whose registers load a word in every
+core or lane cycle whether or not a slot runs. With four slots at 16.80 mW
+the top's figure is 67.2 + 19.0 = 86.2 mW, 16.8 mW under the goal of
+103.0 mW, so no register of the top is gated: the lane buffers and the
+adder load a valid word in every cycle of the workload, and the AHB and
+register file registers that load only on a write took 0.88 mW in all.
+The core clock trunk is not cut for power; its two delay cells draw about
+9 uW each at 150 MHz.
+
+14.7 Power, predicted and measured
+----------------------------------
+
+Sign-off's figures over the workload (slot 0 at R = 2, typical views),
+beside releases 3.0 and 4.0 (run 28; the clean sign-off's are in run 29).
+
+============================  ============  ============  ============
+Slot, class                   Release 3.0   Release 4.0   Release 5.0
+============================  ============  ============  ============
+SRAMs                         1.409 mW      1.056 mW      1.373 mW
+flops                         14.157 mW     11.059 mW     6.516 mW
+clock tree and gates          4.570 mW      5.241 mW      3.799 mW
+logic, buffers, inverters     5.513 mW      5.211 mW      5.109 mW
+whole slot                    25.649 mW     22.567 mW     16.798 mW
+top's own logic               18.971 mW     18.666 mW     18.527 mW
+top with four slots           121.6 mW      108.9 mW      85.7 mW
+============================  ============  ============  ============
+
+The top's own logic of release 5.0 is flops 11.06, clock tree and gates
+3.67 and logic 3.79 mW. The slot's SRAMs keep release 3.0's two-port
+macros and their power. The goals are 21.0 and 103.0 mW.
+
+14.8 Clock insertion and the DAC hold
+-------------------------------------
+
+The revision's slot clocks its registers 1.93 ns (slow) and 0.81 ns
+(fast) after its pin on average (sign-off), and its tree is deeper than
+release 3.0's, since the gates add 57 branches: the flow's final report
+gives 1.48 to 2.08 ns at the slow corner against release 3.0's 0.72 to
+1.21 ns. The top's tree balances to the slot's timing views. In context (run 28, trial t2) the
+core clock reaches every register by 3.22 ns (slow) and 1.38 ns (fast),
+with 0.48 and 0.21 ns of skew across partitions and top (limits 5.1 and
+0.8 ns). The top's DAC outputs hold with +0.054 ns at the fast corner in
+context (release 3.0: +0.083 ns; release 4.0: +0.007 ns), against the
+0.05 ns asked; the in-context check reports it as the worst hold path of
+both levels. The DAC and spine registers' arrival against the slots'
+clock pins was not measured against release 3.0's separately; the DAC
+hold above stands for it.

@@ -733,3 +733,18 @@ draw)                      in the settings gate's comparator    of that bit alon
                                                                 every bit of both steps and checks against the
                                                                 model (run 62 of the part)
 =========================  ===================================  ==================================================  ================
+
+Release 5.0 changes the slot's CIC units, filters, mixers, NCOs and input
+registers (clock gates only). Sign-off's draw on the revision's slot
+catches 30 of 30 mutants and 20 of 20 in control logic with the slot
+bench and the lockstep bench's port part beside the locked testbench, and
+96.7% and 95.0% with the locked testbench alone, which is what binds at a
+release (run 28). The locked testbench alone leaves one survivor,
+``coef_access`` stuck at 1 in ``u_coef``'s read enable, the unreachable row
+of the table above: the lockstep bench compares ``coef_rdata`` with release
+2.1's in every cycle, valid or not, and catches it. The top's draw in run
+28 left one survivor in the slot, ``enabled`` without its reset (control),
+which the slot's own draw does not reach and no test can catch: in the
+first cycle after a reset ``in_frame_reg``, which is reset, holds ``start``
+low whatever ``enabled`` holds, and the next edge loads ``enabled`` from
+``cfg_enable``, so no output differs.

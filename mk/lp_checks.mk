@@ -281,3 +281,16 @@ lp-power:
 	python3 scripts/power_breakdown.py --check 'release 3.0' $(LP_POWER_BASE)/dcss_150 \
 	  'release 4.0' $(LP_POWER_BASE)/dcss_sp 'release 5.0' $(BUILD)/signoff/dcss_lp | tee $(LP_CHECKS)/power_dcss.txt; \
 	  test $${PIPESTATUS[0]} -eq 0
+
+# ==========================================================================
+# The top's DRC with the kit's extra rules
+# ==========================================================================
+# Once, outside the release runs, which leave the extra rules out of a
+# design of over 10,000 cells: the revision's top GDS with the extra rules,
+# from signoff/dcss_lp_drc.toml (over an hour on one core). The slot's own
+# sign-off run judges its GDS first, so that the deck takes the slot as
+# checked.
+.PHONY: lp-drc-extra
+lp-drc-extra: lp
+	signoff run signoff/dcss_lp_drc.toml --only drc -j 1 --out $(LP)/drc_extra
+

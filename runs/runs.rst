@@ -83,4 +83,11 @@ Run    Level and commit            Stage        WNS       TNS        Hold      O
 26     dcss_sp in context          flat timing  +0.298    0          +0.007    --        --     6.18         26_sp_signoff.rst
 27     slot_sp, d740981            release      +0.426    0          +0.103    0         0      0.923        27_release_4_0.rst
 27     dcss_sp, d740981            release      +0.428    0          +0.089    0         0      6.18         27_release_4_0.rst
+28     slot_lp, trial t1           clock tree   +0.290    0          +0.100    --        --     1.04         28_lp_layout.rst
+28     slot_lp, trial t2           clock tree   +0.197    0          +0.100    --        --     1.04         28_lp_layout.rst
+28     slot_lp, trial t1           sign-off     +0.331    0          +0.110    0         0      1.04         28_lp_layout.rst
+28     dcss_lp, trial t1           sign-off     +0.352    0          +0.095    0         0      6.67         28_lp_layout.rst
+28     dcss_lp t1 in context       flat timing  +0.063    0          +0.045    --        --     6.67         28_lp_layout.rst
+28     dcss_lp, trial t2           sign-off     +0.521    0          +0.088    0         --     6.67         28_lp_layout.rst
+28     dcss_lp t2 in context       flat timing  +0.316    0          +0.054    --        --     6.67         28_lp_layout.rst
 =====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  ============================
