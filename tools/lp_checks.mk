@@ -17,6 +17,10 @@ LP_LOCKSTEP_SPOIL := 3
 
 .PHONY: lp-latency lp-latency-fail lp-lockstep-sim lp-lockstep-fail lp-slot-bench
 
+# The runs take the locked testbench from the revision's own patched
+# sources, which make signoff and CI build, not from the derivative's.
+lp-latency lp-latency-fail: SP_LATENCY_BENCH = $(LP_SRC)/tb/ahb_manager.sv $(LP_SRC)/tb/dcss_tb.sv
+
 # ==========================================================================
 # Latency against release 2.1
 # ==========================================================================
