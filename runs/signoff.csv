@@ -54,6 +54,25 @@ dcss_eco1,setup_slack_ns,0.130447
 dcss_eco1,synth_cells,8093
 dcss_eco1,timed_endpoints,14165
 dcss_eco1,wire_length_um,2.91174e+06
+dcss_lp,bench_cycles,10455
+dcss_lp,bench_lane_latency_cycles,2.171
+dcss_lp,bench_output_rate,1
+dcss_lp,bench_workload_end_ns,69107
+dcss_lp,bench_workload_start_ns,34765
+dcss_lp,cell_area_um2,292048
+dcss_lp,core_area_um2,6.54727e+06
+dcss_lp,die_area_um2,6.66643e+06
+dcss_lp,excepted_endpoints,1830
+dcss_lp,exceptions,18
+dcss_lp,hold_slack_ns,0.087616
+dcss_lp,max_delays_ns,6
+dcss_lp,output_rate_msps,149.993
+dcss_lp,period_ns,6.667
+dcss_lp,power_mw,85.717
+dcss_lp,setup_slack_ns,0.521351
+dcss_lp,synth_cells,8188
+dcss_lp,timed_endpoints,14379
+dcss_lp,wire_length_um,3.07828e+06
 dcss_r2,bench_cycles,10437
 dcss_r2,bench_lane_latency_cycles,2.263
 dcss_r2,bench_output_rate,1
@@ -143,6 +162,23 @@ slot_150,setup_slack_ns,0.370737
 slot_150,synth_cells,23089
 slot_150,timed_endpoints,8438
 slot_150,wire_length_um,1.02538e+06
+slot_lp,bench_cycles,10455
+slot_lp,bench_lane_latency_cycles,2.171
+slot_lp,bench_output_rate,1
+slot_lp,bench_workload_end_ns,69107
+slot_lp,bench_workload_start_ns,34765
+slot_lp,cell_area_um2,375167
+slot_lp,core_area_um2,1.02575e+06
+slot_lp,die_area_um2,1.04309e+06
+slot_lp,excepted_endpoints,0
+slot_lp,exceptions,4
+slot_lp,hold_slack_ns,0.110407
+slot_lp,period_ns,6.667
+slot_lp,power_mw,16.7976
+slot_lp,setup_slack_ns,0.331084
+slot_lp,synth_cells,22879
+slot_lp,timed_endpoints,8588
+slot_lp,wire_length_um,1.02314e+06
 slot_r2,bench_cycles,10437
 slot_r2,bench_lane_latency_cycles,2.263
 slot_r2,bench_output_rate,1
