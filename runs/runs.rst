@@ -90,4 +90,9 @@ Run    Level and commit            Stage        WNS       TNS        Hold      O
 28     dcss_lp t1 in context       flat timing  +0.063    0          +0.045    --        --     6.67         28_lp_layout.rst
 28     dcss_lp, trial t2           sign-off     +0.521    0          +0.088    0         --     6.67         28_lp_layout.rst
 28     dcss_lp t2 in context       flat timing  +0.316    0          +0.054    --        --     6.67         28_lp_layout.rst
+29     slot_lp, 37bb873            sign-off     +0.331    0          +0.110    0         0      1.04         29_lp_signoff.rst
+29     dcss_lp, 37bb873            sign-off     +0.521    0          +0.088    0         0      6.67         29_lp_signoff.rst
+29     dcss_lp in context          flat timing  +0.316    0          +0.054    --        --     6.67         29_lp_signoff.rst
+30     slot_lp, 6b94696            release      +0.331    0          +0.110    0         0      1.04         30_release_5_0.rst
+30     dcss_lp, 6b94696            release      +0.521    0          +0.088    0         0      6.67         30_release_5_0.rst
 =====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  ============================
