@@ -41,6 +41,9 @@ include mk/sp_checks.mk
 include mk/lp_checks.mk
 include tools/sp_latency.mk
 include tools/lp_checks.mk
+include mk/r51.mk
+include mk/r51_checks.mk
+include tools/r51_checks.mk
 
 .PHONY: ci signoff own-checks all slot dcss synth-slot place-slot cts-slot grt-slot route-slot eco-slot final-slot \
         synth-dcss place-dcss cts-dcss grt-dcss route-dcss eco-dcss clean
@@ -203,14 +206,15 @@ dcss: eco-dcss
 
 .PHONY: signoff own-checks layout-checks
 
-# Whole sign-off of the newest release, 5.0: the low-power revision's slot,
-# then the slot's timing views on that run's extraction, which the top's
-# run reads, then the revision's top, the project's own checks of both
-# levels with the in-context timing, the hand-off views, the pin check
-# against release 3.0's layouts (which it builds), the pictures and the
-# power by class against releases 3.0 and 4.0 (whose layouts it builds
-# too). signoff-r40 signs off release 4.0 as make signoff did before
-# release 5.0, with release 4.0's layout checks that CI ran until then;
+# Whole sign-off of the newest release, 5.1: its slot, then the slot's
+# timing views on that run's extraction, which the top's run reads, then
+# its top, the project's own checks of both levels with the mends'
+# benches and the in-context timing, the hand-off views, the pin check
+# against release 5.0's layouts (which it builds), the pictures and the
+# power by class against release 5.0. signoff-r50 signs off release 5.0 as
+# make signoff did before release 5.1, with release 5.0's layout checks
+# that CI ran until then; signoff-r40 signs off release 4.0 as make
+# signoff did before release 5.0, with its layout checks;
 # signoff-r30 signs off release 3.0 with its layout checks; signoff-r21
 # signs off release 2.1 (release 2.0's slot and release 2.1's top) with the
 # hashes of release 2.0's rebuilt layouts, signoff-r20 release 2.0 and
@@ -219,9 +223,21 @@ dcss: eco-dcss
 # the figures.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff-r40 signoff-r30 signoff-r21 signoff-r20 signoff-r11 own-checks-r11
+.PHONY: signoff-r50 signoff-r40 signoff-r30 signoff-r21 signoff-r20 signoff-r11 own-checks-r11
 
-signoff: lp lp-lockstep
+signoff: r51 lp-lockstep
+	signoff run signoff/slot_r51.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory slot_r51-delivered
+	signoff run signoff/dcss_r51.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory r51-own-checks
+	$(MAKE) --no-print-directory r51-views
+	$(MAKE) --no-print-directory lp
+	$(MAKE) --no-print-directory r51-pins
+	$(MAKE) --no-print-directory r51-pictures
+	$(MAKE) --no-print-directory r51-power-base
+	$(MAKE) --no-print-directory r51-power
+
+signoff-r50: lp lp-lockstep
 	signoff run signoff/slot_lp.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory slot_lp-delivered
 	signoff run signoff/dcss_lp.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -232,6 +248,7 @@ signoff: lp lp-lockstep
 	$(MAKE) --no-print-directory lp-pictures
 	$(MAKE) --no-print-directory lp-power-base
 	$(MAKE) --no-print-directory lp-power
+	$(MAKE) --no-print-directory ci-lp
 
 signoff-r40: sp
 	signoff run signoff/slot_sp.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -300,37 +317,39 @@ layout-checks: slot dcss
 # ==========================================================================
 # Continuous integration
 # ==========================================================================
-# The README's test command. Release 5.0: the low-power revision's
-# function at both levels (lock, design, bench with the slot bench at every
-# R and the lockstep bench against release 2.1's slot, mutants and
-# coverage), the lockstep bench seen to fail on a datapath clock stopped
-# too soon, the revision's slot to GDS for its abstract with its placement
-# checks, the clock-gate tree check, and the top through placement, the
-# floorplan, spare and scan checks, equivalence of the slot's final and the
-# top's placed netlist, the early sign-off of both levels and the latency
-# check at both periods. Release 2.1's function checks run beside it, since
-# releases 2.1 and 3.0 run its RTL. Release 4.0's layout checks run in make
-# signoff-r40, release 3.0's in make signoff-r30, release 2.0's placement
-# checks in make signoff-r21, and release 1.1's function checks in the
-# whole sign-off runs of make signoff-r11.
+# The README's test command. Release 5.1: its function at both levels
+# (lock, design, bench with the slot bench at every R and the lockstep
+# bench against release 2.1's slot, mutants and coverage), the benches of
+# its three mends, passing on its sources and seen to fail on release
+# 5.0's, the lockstep bench seen to fail on a datapath clock stopped too
+# soon, its slot to GDS for its abstract with its placement checks, the
+# clock-gate tree check, and the top through placement, the floorplan,
+# spare and scan checks, equivalence of the slot's final and the top's
+# placed netlist, the early sign-off of both levels and the latency check
+# against release 5.0 at both periods. Release 2.1's function checks run
+# beside it, since releases 2.1 and 3.0 run its RTL. Release 5.0's layout
+# checks run in make signoff-r50, release 4.0's in make signoff-r40,
+# release 3.0's in make signoff-r30, release 2.0's placement checks in make
+# signoff-r21, and release 1.1's function checks in the whole sign-off
+# runs of make signoff-r11.
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci-lp ci-lp-function-slot ci-lp-function-top ci-place-lp ci-sp-layout ci-place-sp ci-g150-layout ci-r21-function ci-place-g150 \
+.PHONY: ci-r51 ci-r51-function-slot ci-r51-function-top ci-place-r51 ci-lp ci-lp-function-slot ci-lp-function-top ci-place-lp ci-sp-layout ci-place-sp ci-g150-layout ci-r21-function ci-place-g150 \
         ci-place-r2 ci-r2-placement
 
 # The function checks of release 2.1 and of each level of the revision
 # run in the background of the same recipe, not by make -j, whose job
 # slots would reach the flow's own stages; the layout checks run in front.
-CI_JOBS := ci-r21-function ci-lp-function-slot ci-lp-function-top
+CI_JOBS := ci-r21-function ci-r51-function-slot ci-r51-function-top
 
 ci:
 	signoff lock
-	$(MAKE) --no-print-directory r2-src r21-src lp-src lp-lockstep
+	$(MAKE) --no-print-directory r2-src r21-src lp-src r51-src lp-lockstep
 	mkdir -p $(CI_OUT)
 	for job in $(CI_JOBS); do \
 	  { $(MAKE) --no-print-directory $$job > $(CI_OUT)/$$job.log 2>&1; echo $$? > $(CI_OUT)/$$job.status; } & \
 	done; \
-	$(MAKE) --no-print-directory ci-lp; status=$$?; wait; \
+	$(MAKE) --no-print-directory ci-r51; status=$$?; wait; \
 	for job in $(CI_JOBS); do \
 	  cat $(CI_OUT)/$$job.log; echo "$$job: exit $$(cat $(CI_OUT)/$$job.status)"; \
 	  test "$$(cat $(CI_OUT)/$$job.status)" = 0 || status=1; \
@@ -341,6 +360,12 @@ ci-r21-function:
 	signoff run signoff/slot_r2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot_r2
 	signoff run signoff/dcss_r21.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss_r21
 
+ci-r51-function-slot:
+	signoff run signoff/slot_r51.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot_r51
+
+ci-r51-function-top:
+	signoff run signoff/dcss_r51.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/dcss_r51
+
 ci-lp-function-slot:
 	signoff run signoff/slot_lp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slot_lp
 
@@ -349,6 +374,26 @@ ci-lp-function-top:
 
 # The top's early run reads the slot's stage views, since CI makes no
 # sign-off run of the slot whose extraction the delivered views need.
+ci-r51:
+	$(MAKE) --no-print-directory r51-mends r51-mends-fail r51-slot-bench r51-lockstep-fail
+	$(MAKE) --no-print-directory ci-place-r51
+	$(MAKE) --no-print-directory slot_r51 place-dcss_r51
+	$(MAKE) --no-print-directory r51-floorplan r51-gate-tree r51-gate-tree-fail
+	$(MAKE) --no-print-directory spares-check LEVEL=slot SPARE_BUILD=slot_r51 DEF=$(BUILD)/slot_r51/results/3_place.def
+	$(MAKE) --no-print-directory spares-check LEVEL=dcss SPARE_BUILD=dcss_r51 SPARE_SLOT_LEF=$(R51_SLOT_LEF) \
+	  DEF=$(BUILD)/dcss_r51/results/3_place.def
+	$(MAKE) --no-print-directory equiv-slot_r51 R51_EQUIV_STAGE=6_final.odb
+	$(MAKE) --no-print-directory equiv-dcss_r51 R51_EQUIV_STAGE=3_place.odb
+	signoff run signoff/slot_r51.toml --early $(BUILD)/slot_r51/results/3_place.def -j $(THREADS) --out $(CI_OUT)/slot_r51.early
+	signoff run signoff/dcss_r51.toml --early $(BUILD)/dcss_r51/results/3_place.def -D slot_views=$(R51_SLOT_RESULTS) \
+	  -j $(THREADS) --out $(CI_OUT)/dcss_r51.early
+	$(MAKE) --no-print-directory check-scan-slot_r51 check-scan-dcss_r51
+	$(MAKE) --no-print-directory r51-scan-sim
+	$(MAKE) --no-print-directory r51-xprop R51_XPROP_NETS="$(BUILD)/slot_r51/synth/slot_r51.v $(BUILD)/dcss_r51/synth/dcss_r51.v"
+	$(MAKE) --no-print-directory r51-latency
+
+# Release 5.0's layout checks, which CI ran until release 5.1, for make
+# signoff-r50
 ci-lp:
 	$(MAKE) --no-print-directory lp-slot-bench lp-lockstep-fail
 	$(MAKE) --no-print-directory ci-place-lp
@@ -366,6 +411,13 @@ ci-lp:
 	$(MAKE) --no-print-directory lp-scan-sim
 	$(MAKE) --no-print-directory lp-xprop LP_XPROP_NETS="$(BUILD)/slot_lp/synth/slot_lp.v $(BUILD)/dcss_lp/synth/dcss_lp.v"
 	$(MAKE) --no-print-directory lp-latency
+
+# The slot of release 5.1 through global placement, then its constraints,
+# macros and supply pins in each mode
+ci-place-r51: synth-slot_r51 $(BUILD)/slot_r51/layout.sdc
+	$(call stage,$(slot_r51_FLOORPLAN_STAMP),$(slot_r51_FLOORPLAN_INPUTS),do-floorplan-slot_r51)
+	$(call layout,slot_r51,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(MAKE) --no-print-directory check-placed-slot_r51 CHECK_STAGE=3_3_place_gp
 
 # The revision's slot through global placement, then its constraints,
 # macros and supply pins in each mode
