@@ -142,9 +142,11 @@ In scan shift mode the chip drives ``core_clk`` at 25 MHz and holds
 3 Resets
 ========
 
-The block has one reset for each clock domain. Every reset is asserted
-asynchronously and acts on its own domain alone. The table gives the rules
-for its release.
+The block has one reset for each clock domain. Every reset acts on its own
+domain alone and is asserted asynchronously, but a lane reset enters the
+lane's read state on ``core_clk`` through a two-stage synchronizer, in step
+with that clock (interface, section 8.3). The table gives the rules for
+its release.
 
 =================  ======================================  ==========================================================
 Reset              Domain                                  Release
@@ -158,8 +160,9 @@ Reset              Domain                                  Release
                                                            served.
 ``laneN_rst_n``    ``laneN_clk``: lane N's buffer write    at any time, through a two-stage synchronizer on
                    side, and its read state on             ``laneN_clk`` for the write side and another on
-                   ``core_clk``                            ``core_clk`` for the read state. An enabled lane then
-                                                           tracks its fill and joins the lanes that are up.
+                   ``core_clk``                            ``core_clk`` for the read state, which also enters
+                                                           reset through it. An enabled lane then tracks its
+                                                           fill and joins the lanes that are up.
 ``hresetn``        ``hclk``: the AHB subordinate and the   synchronously to ``hclk``, as AHB-Lite requires, within
                    ``hclk`` side of the register bridge    the AHB input budget (0 to 10 ns); the block does not
                                                            synchronize it. A transfer in the first ``hclk`` cycle
@@ -281,8 +284,14 @@ It then enables the lanes in ``LANE_CTRL`` and waits until
 ``LANE_STATUS.UP`` shows them. Each slot starts on the first frame marker
 after its ``ENABLE`` is set. To change R or the coefficients, software
 clears ``ENABLE`` first. After a lane is marked ``UNFIT``, software writes
-``LANE_CTRL.REALIGN``, which realigns all enabled lanes and interrupts every
-slot's input for up to one window and one frame.
+``LANE_CTRL.REALIGN``, which realigns all enabled lanes. Every slot's input
+then takes zero words for at most 2 P + 2 L + 2 H_max + 16 core cycles
+from the write's address phase, with P = 2^(``WINDOW`` + 6) the timer
+period, L the frame length and H_max = 7: up to two timer periods of
+tracking (specification, section 5.3), a search of one frame with its
+hold, or of two frames and two holds when an early lane's marker passes
+just before the search begins (section 5.4), and 16 cycles of bus crossing
+and pipeline. With ``WINDOW`` = 2 and 16-word frames that is 574 cycles.
 
 From release 2.1, software can set ``LANE_CTRL.AUTO_REALIGN`` with the
 enables. A lane that then joins 1 to 7 words behind the running lanes, as

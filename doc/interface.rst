@@ -22,7 +22,9 @@ the alignment rules are given in the specification, sections 4 and 5.
 ===================
 
 The block has six clocks and six active-low resets, one for each clock
-domain. Each reset is asserted asynchronously. The table below lists them.
+domain. Each reset is asserted asynchronously, but a lane reset enters the
+lane's read state on ``core_clk`` in step with that clock (section 8.3).
+The table below lists them.
 
 ==================  ========  =======  ===================================================
 Port                Period    Edge     Notes
@@ -33,7 +35,8 @@ Port                Period    Edge     Notes
 ``hclk``            20 ns     north    AHB-Lite clock, asynchronous to all others
 ``core_rst_n``      --        south    released through a two-stage synchronizer
 ``lane0_rst_n`` to  --        west     released through a two-stage synchronizer on its
-``lane3_rst_n``                        lane clock and another on ``core_clk``
+``lane3_rst_n``                        lane clock; asserted and released through another
+                                       on ``core_clk`` for the lane's read state
 ``hresetn``         --        north    released synchronously to ``hclk`` by the fabric
 ==================  ========  =======  ===================================================
 
@@ -142,22 +145,27 @@ Port                Dir    Bits   Description
 ``cfg_rate``        in     5      decimation factor R, 2 to 16 (``SLOT_RATE``)
 ``cfg_down_freq``   in     32     down NCO phase step (``DOWN_FREQ``)
 ``cfg_up_freq``     in     32     up NCO phase step (``UP_FREQ``)
-``coef_req``        in     1      coefficient access request, one cycle
+``coef_req``        in     1      coefficient access request, one cycle; requests may
+                                  come in consecutive cycles
 ``coef_write``      in     1      write when high, with ``coef_req``
 ``coef_addr``       in     8      coefficient word address, with ``coef_req``
 ``coef_wdata``      in     32     write data, with ``coef_req``
-``coef_ack``        out    1      access done, one cycle, exactly 3 cycles after
-                                  ``coef_req``
+``coef_ack``        out    1      access done, one cycle, exactly 3 cycles after each
+                                  served ``coef_req``; none for an ignored one
 ``coef_rdata``      out    32     read data, valid with ``coef_ack``
 ``stat_running``    out    1      slot started: high from the cycle after the input register
-                                  holds x[0] until ``cfg_enable`` falls
+                                  holds x[0] until after ``cfg_enable`` falls (section 5.2)
 ``stat_clip``       out    1      one-cycle pulse when a saturation in the slot clips, within
-                                  D_slot cycles of the input sample that caused it
+                                  D_slot + 1 cycles of the input sample of the cycle to which
+                                  the clipped value belongs (specification, section 4; d[f]
+                                  belongs to the last cycle of frame f + 1)
 ==================  =====  =====  ==========================================================
 
 The ``cfg_`` inputs are static while the slot runs, except the two phase
 steps (section 7.3). ``coef_req`` is ignored while ``cfg_enable`` is high,
-and the top never raises it then.
+and the top never raises it then. A request in a cycle in which
+``cfg_enable`` is low is served at its address, also in the first cycles
+after ``cfg_enable`` falls, while the filters still finish their frame.
 
 5 Data path timing
 ==================
@@ -169,9 +177,12 @@ A lane word is read from its buffer on the aligner's fixed schedule, one
 word per core cycle, into the crossbar's select register, and from there into
 the slot's input register. The latency from the lane clock edge that writes a
 word to the core clock edge that loads it into a slot's input register is
-at most 8 core cycles for the latest lane, and at most 8 cycles plus the
-lane's skew behind the latest lane for the others. Because all lanes leave
-aligned, a user moved from one lane to another keeps its sample timing.
+at most 8 core cycles for the latest lane of the last group alignment, and
+at most 8 cycles plus the lane's skew behind that lane for the others. The
+running lanes keep the timing of their last group alignment, so a lane that
+joins later, holding h words (h at most 7), has a latency of at most 8 + h
+cycles (specification, section 5.4). Because all lanes leave aligned, a
+user moved from one lane to another keeps its sample timing.
 
 5.2 Slot
 --------
@@ -180,8 +191,10 @@ Let the slot's input register hold sample x[n] in core cycle c. The slot's
 output register then holds z[n] in cycle c + 40 (D_slot = 40), for every n
 and every R, where z is defined in the plan, section 4. Sample n = 0 is the
 first word with the frame marker set that the slot receives after
-``cfg_enable`` rises. Before that, and while ``cfg_enable`` is low, the slot
-outputs zero.
+``cfg_enable`` rises. Before that the slot outputs zero. When ``cfg_enable``
+is low in cycle k after a run, ``stat_running`` is low from cycle k + 2, the
+output register holds the run's next samples z[n] up to cycle k + 3, and it
+is zero from cycle k + 4.
 
 5.3 Slot to DAC
 ---------------
@@ -191,7 +204,9 @@ slot outputs of cycle c. With k = ``DAC_CTRL.SHIFT`` and s the 18-bit sum of
 the four slots' I (or Q) outputs, the DAC sample is sat14(s) for k = 0 and
 sat14(floor((s + 2^(k-1)) / 2^k)) otherwise, where sat14 limits to -8192 ..
 8191. ``dac_valid`` in cycle c + 4 is high when ``stat_running`` of any slot
-was high in cycle c. A saturation of the DAC sample raises no flag.
+was high in cycle c. A saturation of the DAC sample raises no flag. A write
+of ``DAC_CTRL`` acts on the DAC output within 8 core cycles after the write
+completes; the exact cycle is not specified.
 
 6 AHB-Lite transfers
 ====================
@@ -203,9 +218,17 @@ The subordinate accepts single word transfers (``hsize`` = 2, ``haddr[1:0]``
 = 0). IDLE and BUSY transfers complete with OKAY and no wait state. Every
 NONSEQ or SEQ transfer to a register or a coefficient word crosses to the
 core domain through a four-phase request and acknowledge handshake and
-completes with wait states, typically 7 to 10 ``hclk`` cycles. ERROR is
-given as the two-cycle response of the AHB-Lite protocol and leaves every
-register unchanged.
+completes with wait states. At the rated clocks (``hclk`` 20 ns,
+``core_clk`` 6.667 or 7.5 ns) a register transfer has at most 9 wait
+states and a coefficient word, which the slot acknowledges 3 core cycles
+after its request, at most 11. These bounds count two to three cycles of
+the receiving clock for each synchronizer and a transfer that follows the
+previous one at once, whose request waits for the previous acknowledge to
+fall. A transfer that starts in the first 7 ``hclk`` cycles after
+``hresetn`` rises is held until the seventh (section 8.2) and has at most
+12 wait states, or 14 for a coefficient word. A transfer with more wait
+states than these has hung. ERROR is given as the two-cycle response of
+the AHB-Lite protocol and leaves every register unchanged.
 
 6.2 Transfers that end with ERROR
 ---------------------------------
@@ -219,13 +242,16 @@ Transfer                                             Where it is decided
 address outside the register map                     ``hclk`` side, without crossing
 any transfer while the core domain is in reset       ``hclk`` side (section 8.1)
 write of ``SLOT_RATE`` while that slot is enabled    core side
-write of ``SLOT_RATE`` with R outside 2 to 16        core side
+write of ``SLOT_RATE`` with bits 4:0 not 2 to 16     core side
 read or write of a coefficient word while that slot  core side
 is enabled
-write of ``FRAME_LEN`` below 16                      core side
+write of ``FRAME_LEN`` with bits 15:0 below 16       core side
 ===================================================  ==============================================
 
 Writes to read-only registers and fields are ignored and end with OKAY.
+The range checks look at the field alone, and the other bits of the word
+are ignored: 0x0001_0010 written to ``FRAME_LEN`` sets a length of 16, and
+0x0001_0000 ends with ERROR.
 
 7 Registers
 ===========
@@ -278,12 +304,14 @@ Register         Bits    Access   Field
                                   lanes' realigns all enabled lanes as ``REALIGN`` does
 ``LANE_STATUS``  3:0     RO       ``UP``: lane N is aligned and delivers words
 ``LANE_STATUS``  7:4     RO       ``BUSY``: lane N is enabled and waits for its write
-                                  pointer to move, tracks its fill or waits for its marker
+                                  pointer to move, tracks its fill or waits for its marker;
+                                  a joining lane that finds no marker stays ``BUSY``, and a
+                                  lane marked ``UNFIT`` that stays down is not ``BUSY``
 ``LANE_STATUS``  11:8    W1C      ``UNFIT``: lane N could not join the running frame timing
 ``LANE_STATUS``  15:12   W1C      ``SLIP``: lane N's fill left its window or a marker was out
                                   of place while it was up
 ``FRAME_LEN``    15:0    RW       frame length in words
-``DAC_CTRL``     2:0     RW       ``SHIFT``: right shift k of the stacked sum
+``DAC_CTRL``     2:0     RW       ``SHIFT``: right shift k of the stacked sum (section 5.3)
 ===============  ======  =======  ========================================================
 
 A write of ``FRAME_LEN`` takes effect at the end of the common frame in
@@ -319,11 +347,13 @@ Register          Bits    Access   Field
 A write of ``LANE`` takes effect on the next word that the select register
 loads, so a running slot continues on the new lane without a restart. A
 write of ``DOWN_FREQ`` or ``UP_FREQ`` to a running slot takes effect within
-8 core cycles after the write completes, with continuous phase; the exact
-cycle is not specified. Clearing ``ENABLE`` stops the slot and clears all
-its filter, integrator, comb, phase and rate-counter state at once; when the
-slot is enabled again it starts on the next frame marker, and delay-line
-words not yet written since that start count as zero.
+8 core cycles after the write completes, for the sample in the slot's input
+register (``DOWN_FREQ``) or in its output register (``UP_FREQ``), with
+continuous phase; the exact cycle is not specified. Clearing ``ENABLE``
+stops the slot and clears all its filter, integrator, comb, phase and
+rate-counter state at once; when the slot is enabled again it starts on the
+next frame marker, and delay-line words not yet written since that start
+count as zero.
 
 8 Outcomes where requests meet
 ==============================
@@ -362,9 +392,14 @@ own; it only has more wait states.
 8.3 Lane reset
 --------------
 
-While ``laneN_rst_n`` is low, lane N's buffer is empty, its core-side read
-state is cleared through a reset synchronizer on ``core_clk``, it reads as
-zero in the crossbar and ``LANE_STATUS.UP[N]`` is 0. No other lane or slot is
+While ``laneN_rst_n`` is low, lane N's write side is held at its first
+entry and writes no word. The lane's read state on ``core_clk`` enters
+reset through a two-stage synchronizer, in step with ``core_clk``, two or
+three core cycles after ``laneN_rst_n`` falls, and from then
+``LANE_STATUS.UP[N]`` is 0. From the fall on, the lane sets neither
+``SLIP`` nor ``UNFIT`` and starts no realign, and the crossbar reads it as
+zero from the second core clock edge after the fall at the latest; a word
+read before that is one that the lane wrote. No other lane or slot is
 affected. When the reset ends and the lane is enabled, it tracks its fill
 and joins the running frame timing of the lanes that are up, at the same
 latency that it would have had at a common alignment, as in the plan,

@@ -400,8 +400,9 @@ in which the lanes go down once and come up together once.
   automatic realign.
 * A ``LANE_CTRL`` write done in cycle t - 1 or later, with ``REALIGN`` or
   new enables, does not stop the late lane from finding its marker in
-  cycle t. The lanes that the last write enables are aligned as a group,
-  and a write done while they are down restarts their tracking.
+  cycle t. The lanes that the last write enables are aligned as a group.
+  A ``REALIGN`` write done while they are down restarts their tracking,
+  and other ``LANE_CTRL`` writes do not.
 * A ``REALIGN`` write done in cycle t - 2 or earlier, or a write in those
   cycles that clears the late lane's ``ENABLE``, takes the lane down before
   it finds its marker, so it is not marked ``UNFIT`` and starts no realign.
@@ -452,7 +453,11 @@ From                                   To          Scheme
                                                    1.5 ns of bit-to-bit spread
 lane buffer entries                    core_clk    read on the aligner's schedule by the select
                                                    and frame-bit registers, at most 6.0 ns
-``laneN_rst_n``                        core_clk    reset synchronizer of the lane's read state
+``laneN_rst_n``                        core_clk    two-stage synchronizer whose output resets the
+                                                   lane's read state, so that the state enters
+                                                   and leaves reset in step with core_clk; a
+                                                   reset synchronizer disables the lane's flags
+                                                   and crossbar read at once
 ``hclk`` request level, held address   core_clk    synchronizer, qualified data
 and write data
 core acknowledge level, read data and  hclk        synchronizer, qualified data
