@@ -692,3 +692,40 @@ Level      Pin                       Reason
 =========  ========================  ==================================================
 none                                 no pin moved
 =========  ========================  ==================================================
+
+16 Release 5.1
+==============
+
+Release 5.1 is release 5.0 with three mends of its RTL (specification,
+section 15). It is a drop-in for release 5.0: the same outlines, pins
+(``make r51-pins`` compares every pin's name, direction, use, layer, shape
+and place with release 5.0's), clocks, budgets and registers. Software
+sees three changes, each now as the interface document gives it: after a
+group alignment or a join the slots receive the lane's word at frame
+position 1, a coefficient access in the first cycles after ``cfg_enable``
+falls is served at its address, and a lane reset sets no flag and
+disturbs no other lane whatever its skew against ``core_clk``.
+
+The views of each release are kept apart as below.
+
+=================  ==========================  ===================================
+Release            Views                       Built by
+=================  ==========================  ===================================
+5.0, low-power     ``build/views_lp``          ``make signoff-r50``
+revision
+5.1                ``build/views_r51``, the    ``make signoff``
+                   manifest's first line
+                   names the release
+=================  ==========================  ===================================
+
+17 Pins moved in release 5.1
+============================
+
+Release 5.1 keeps every pin of release 5.0's abstracts, and ``make
+r51-pins`` allows only the pins in the table below to differ.
+
+=========  ========================  ==================================================
+Level      Pin                       Reason
+=========  ========================  ==================================================
+none                                 no pin moved
+=========  ========================  ==================================================

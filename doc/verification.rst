@@ -573,6 +573,54 @@ most compare points and notes that 321 of 6,696 (``u_down_mixer``'s product
 and clip registers among them) rest on 20,000 random cycles, not on a full
 proof.
 
+4.9 Release 5.1
+---------------
+
+Release 5.1 mends three faults of release 5.0 that the locked testbench
+does not reach. Each has a testbench of its own under ``tests/r51``, which
+``make r51-mends`` runs on release 5.1's sources, where each must pass, and
+``make r51-mends-fail`` on release 5.0's, where each must fail on its
+fault. The table gives them.
+
+========================  ==========================================================  ==========================
+Testbench                 Holds                                                       Release 5.0
+========================  ==========================================================  ==========================
+``align_word_tb``         at the slot pins, after a group alignment (the first        fails: every alignment and
+(top)                     enable and three ``REALIGN`` writes at three sets of lane   join delivers position 2
+                          phases) and after joins of lane 2 with holds 0 to 7, the    first
+                          first word that each slot takes from its lane is at frame
+                          position 1, followed by every later word; the slots on
+                          undisturbed lanes miss no word; the latest lane comes up
+                          without a hold; a lane in reset reaches its slot as zero
+                          from the second core edge after its reset falls
+``coef_stop_tb``          at the slot's ports, for CIC orders 3 to 6 and R = 2, 3,    fails: 4,257 of 4,480
+(slot)                    4, 5, 7, 8, 11 and 16: a read or write of word 200 in the   cases read or write the
+                          cycle in which ``cfg_enable`` first reads low, the next or  tap word that the filters
+                          the one after, at every cycle of the filters' frame, and    address
+                          bursts of consecutive requests, some while ``cfg_enable``
+                          is high; every request served exactly 3 cycles later at
+                          its address, none for an ignored one, and all 256 words
+                          read back as written
+``lane_reset_tb``         lane 3 reset at 64 phases against the core clock (7.5 and   fails: 8 of 320 sweep
+(top)                     6.667 ns) while the four lanes run, during a group          points set ``SLIP[3]``
+                          alignment and during a join of lane 2, with the lane's
+                          core-side registers taking their reset up to 600 ps
+                          apart or a core edge late: ``SLIP`` and ``UNFIT`` stay
+                          clear, lanes 0 to 2 stay up, and every slot on them
+                          takes every word
+========================  ==========================================================  ==========================
+
+The skew of the lane reset is modelled in the testbench by holding some
+of the aligner's lane-3 registers at their values with ``force`` for a
+while after the reset reaches the aligner; the RTL has no delays of its
+own. The lockstep bench of release 5.0 makes no coefficient request in the
+first two cycles after ``cfg_enable`` falls in release 5.1
+(``eco/r51/lockstep.patch``), since release 2.1's reference serves those
+at a tap word. The latency check (``make r51-latency``) compares release
+5.0's RTL and 5.1's through the locked testbench at both periods, and
+``make r51-latency-fail`` sees it fail on one register more in the slot.
+The locked testbench itself passes its twelve runs on release 5.1 unchanged.
+
 5 Own checks
 ============
 
