@@ -1523,3 +1523,82 @@ context (release 3.0: +0.083 ns; release 4.0: +0.007 ns), against the
 both levels. The DAC and spine registers' arrival against the slots'
 clock pins was not measured against release 3.0's separately; the DAC
 hold above stands for it.
+
+15 Release 5.1
+==============
+
+Release 5.1 is release 5.0 with three mends of its RTL
+(``eco/r51/rtl.patch``), laid out anew on release 5.0's floorplans,
+settings and hooks. Its outlines, macro places, pins, clocks, budgets,
+names and goals are release 5.0's, and every target of sections 1 to 14
+holds. Its function is release 2.1's but in the three points below, where
+it now follows sections 5.1 and 5.4 and the interface document as written.
+
+==============================  ==============================================  ==========================================
+Point                           Release 5.1                                     Releases 2.1 to 5.0
+==============================  ==============================================  ==========================================
+a lane that comes up (group     its word at frame position 1 is in the select   a zero word in place of that word
+alignment or join)              register in the cycle after the release
+coefficient access in the       served at its address                           served at the tap word that the filters
+first two cycles in which                                                       address in that cycle
+``cfg_enable`` is low
+lane reset                      the read state enters reset two or three core   the read state is cleared at once, each
+                                cycles after the reset falls, in step with      register when the reset reaches it; the
+                                ``core_clk``; flags, late-marker term and       write side writes its first entry in
+                                crossbar read are disabled at once; the write   every lane cycle while in reset
+                                side writes no entry
+==============================  ==============================================  ==========================================
+
+The latency lines, section output cycles and first DAC output cycle of the
+locked testbench's twelve runs are release 5.0's at both periods (``make
+r51-latency``).
+
+15.1 The crossbar's read of a lane that comes up
+------------------------------------------------
+
+A lane is read from the cycle in which its state becomes up, when its
+pointer already stands on the word after its marker. That term comes from
+the group release, which ends about 5 ns into the cycle at the slow corner
+at the aligner, far from the crossbar at the spine: put in front of the
+select register it missed the cycle by 3.5 ns at the top's clock tree. The
+term is therefore registered beside the select word, one flop a slot, and
+the word is zeroed behind the register while the lane is down. The select
+register still loads the buffer entry with nothing between them, so the
+entry path keeps its bound of section 7, and the AND gate behind it adds
+about 0.1 ns to the spine path, whose slack is over 3 ns at the top.
+
+15.2 The lane reset on the core side
+------------------------------------
+
+The lane's read state (state, read pointer, Gray synchronizer, holds and
+frame bit) is reset by a two-stage synchronizer of ``laneN_rst_n`` on
+``core_clk``, cleared by the core's own reset, so the clear reaches every
+register of that state after the same core edge and is timed by recovery
+and removal like any reset of the domain. The write side still clears its
+pointer and Gray copy at once, so for two or three core cycles the read
+state is up while the synchronized pointer may jump. The released reset
+synchronizer of the lane, whose output falls at once, therefore disables
+the lane's ``SLIP`` and ``UNFIT`` terms, its late-marker term and its
+crossbar read. Its fall reaches those terms within a few nanoseconds of
+the port, a core cycle or more before the pointer's jump can pass the Gray
+synchronizer, and since it can only turn each term off, a fall that meets a
+core edge leaves a flag or the select word either as it was or cleared,
+never wrong. The write side writes no entry while in reset, so the words
+that the read state reads in those cycles stand still.
+
+15.3 Layout
+-----------
+
+Both levels are laid out again from synthesis rather than changed by an
+ECO of release 5.0's databases: the reset mend adds two flops a lane and
+moves the reset of every register of the lane's read state onto a new net,
+and the crossbar mend four flops, all in the top, while the slot's change
+is a multiplexer on the coefficient memory's address and read. The slot
+and the top use release 5.0's flows unchanged (``flow/slot_r51`` and
+``flow/dcss_r51`` only point them at the new netlists). The builder's
+clock tree in the slot hangs the coefficient word's 32 registers, placed
+over 377 x 488 um, 6 buffer levels below their gate and one product gate's
+registers 5 (release 5.0: at most 4); the gate enables keep at least 0.2
+ns of setup (``make r51-gate-enables``). The top's scan chains 21 to 23
+hold 333, 333 and 332 flops (release 5.0: 329, 329, 328), the slot's are
+unchanged at 489, 489, 489 and 486.
