@@ -109,6 +109,25 @@ dcss_r21,setup_slack_ns,0.78247
 dcss_r21,synth_cells,8160
 dcss_r21,timed_endpoints,14365
 dcss_r21,wire_length_um,3.07567e+06
+dcss_r51,bench_cycles,10455
+dcss_r51,bench_lane_latency_cycles,2.171
+dcss_r51,bench_output_rate,1
+dcss_r51,bench_workload_end_ns,69107
+dcss_r51,bench_workload_start_ns,34765
+dcss_r51,cell_area_um2,296549
+dcss_r51,core_area_um2,6.54727e+06
+dcss_r51,die_area_um2,6.66643e+06
+dcss_r51,excepted_endpoints,1838
+dcss_r51,exceptions,18
+dcss_r51,hold_slack_ns,0.097326
+dcss_r51,max_delays_ns,6
+dcss_r51,output_rate_msps,149.993
+dcss_r51,period_ns,6.667
+dcss_r51,power_mw,85.6522
+dcss_r51,setup_slack_ns,0.586477
+dcss_r51,synth_cells,8313
+dcss_r51,timed_endpoints,14447
+dcss_r51,wire_length_um,3.10041e+06
 dcss_sp,bench_cycles,10455
 dcss_sp,bench_lane_latency_cycles,2.171
 dcss_sp,bench_output_rate,1
@@ -196,6 +215,23 @@ slot_r2,setup_slack_ns,0.761153
 slot_r2,synth_cells,22953
 slot_r2,timed_endpoints,8438
 slot_r2,wire_length_um,979845
+slot_r51,bench_cycles,10455
+slot_r51,bench_lane_latency_cycles,2.171
+slot_r51,bench_output_rate,1
+slot_r51,bench_workload_end_ns,69107
+slot_r51,bench_workload_start_ns,34765
+slot_r51,cell_area_um2,384963
+slot_r51,core_area_um2,1.02575e+06
+slot_r51,die_area_um2,1.04309e+06
+slot_r51,excepted_endpoints,0
+slot_r51,exceptions,4
+slot_r51,hold_slack_ns,0.107492
+slot_r51,period_ns,6.667
+slot_r51,power_mw,16.5757
+slot_r51,setup_slack_ns,0.412179
+slot_r51,synth_cells,22801
+slot_r51,timed_endpoints,8588
+slot_r51,wire_length_um,1.0739e+06
 slot_sp,bench_cycles,10455
 slot_sp,bench_lane_latency_cycles,2.171
 slot_sp,bench_output_rate,1
