@@ -1565,7 +1565,8 @@ term is therefore registered beside the select word, one flop a slot, and
 the word is zeroed behind the register while the lane is down. The select
 register still loads the buffer entry with nothing between them, so the
 entry path keeps its bound of section 7, and the AND gate behind it adds
-about 0.1 ns to the spine path, whose slack is over 3 ns at the top.
+about 0.1 ns to the spine path, whose slack is over 3 ns at the top
+(run 31).
 
 15.2 The lane reset on the core side
 ------------------------------------
@@ -1598,7 +1599,7 @@ and the top use release 5.0's flows unchanged (``flow/slot_r51`` and
 ``flow/dcss_r51`` only point them at the new netlists). The builder's
 clock tree in the slot hangs the coefficient word's 32 registers, placed
 over 377 x 488 um, 6 buffer levels below their gate and one product gate's
-registers 5 (release 5.0: at most 4); the gate enables keep at least 0.2
-ns of setup (``make r51-gate-enables``). The top's scan chains 21 to 23
-hold 333, 333 and 332 flops (release 5.0: 329, 329, 328), the slot's are
+registers 5 (release 5.0: at most 4; run 31); the gate enables keep at
+least 0.2 ns of setup (``make r51-gate-enables``). The top's scan chains 21 to 23
+hold 333, 333 and 332 flops (run 32) (release 5.0: 329, 329, 328), the slot's are
 unchanged at 489, 489, 489 and 486.

@@ -674,6 +674,11 @@ equivalence of the top          ``make equiv-dcss_sp``        the top's final ne
 (release 4.0)                                                 RTL from any power-up state; where
                                                               the tree hook copied a clock gate,
                                                               from the resets held four cycles
+mends (release 5.1)             ``make r51-mends``            the three mends' benches pass on      ``make r51-mends-fail``
+                                                              release 5.1's sources                 (release 5.0's sources)
+latency (release 5.1)           ``make r51-latency``          latency lines, section line 0 and     ``make r51-latency-fail``
+                                                              first DAC output cycles equal to
+                                                              release 5.0's at 6.667 and 7.5 ns
 ==============================  ============================  ====================================  ======================
 
 6 Mutant survivors

@@ -95,4 +95,11 @@ Run    Level and commit            Stage        WNS       TNS        Hold      O
 29     dcss_lp in context          flat timing  +0.316    0          +0.054    --        --     6.67         29_lp_signoff.rst
 30     slot_lp, 6b94696            release      +0.331    0          +0.110    0         0      1.04         30_release_5_0.rst
 30     dcss_lp, 6b94696            release      +0.521    0          +0.088    0         0      6.67         30_release_5_0.rst
+31     dcss_r51, first RTL         clock tree   -3.512    -477.1     +0.119    --        --     6.67         31_r51_mends.rst
+31     dcss_r51, registered read   clock tree   +0.163    0          +0.106    --        --     6.67         31_r51_mends.rst
+31     slot_r51, 5e3a48d           routed       +0.406    0          +0.115    0         --     1.04         31_r51_mends.rst
+31     dcss_r51, 5e3a48d           routed       +0.348    0          +0.109    0         --     6.67         31_r51_mends.rst
+32     slot_r51, 24bfba5           sign-off     +0.412    0          +0.107    0         0      1.04         32_r51_signoff.rst
+32     dcss_r51, 24bfba5           sign-off     +0.586    0          +0.097    0         0      6.67         32_r51_signoff.rst
+32     dcss_r51 in context         flat timing  +0.407    0          +0.070    --        --     6.67         32_r51_signoff.rst
 =====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  ============================
