@@ -102,4 +102,13 @@ Density was not checked.
 4 Release
 =========
 
-{RELEASE_RUNS}
+Release 5.1 is commit 00c0cf0, which adds only the recorded rows and the
+pictures to the clean run's commit and the documents after it. In the
+clean clone, checked out at that commit, the release runs gave::
+
+    SIGNOFF PASS slot_r51: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dcss_r51: 31 passed; not applicable: frozen, rebuilt, faults
+
+The slot's run took 653 s, the top's 1,256 s, at 8 threads, with ``--out
+build/signoff_rel/slot_r51`` and ``build/signoff_rel/dcss_r51``. Nothing is
+pending.
